@@ -66,5 +66,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 5
 
-# routing
-export PRE_GLOBAL_ROUTE_TCL = $(TEABERRY_FLOW)/global_route_pre.tcl
+# Routing. Run 07's detailed router reached one marker by its fifth
+# iteration and kept it to the 64th: later markers are for a scripted stage.
+export PRE_GLOBAL_ROUTE_TCL  = $(TEABERRY_FLOW)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TEABERRY_FLOW)/global_route_post.tcl
+export DETAILED_ROUTE_END_ITERATION = 20

@@ -1,22 +1,8 @@
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
-
-# top of the accumulator band, from the placed accumulators
-set band_y1 0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
-    set band_y1 [expr {max($band_y1, [[$inst getBBox] yMax] / double($dbu))}]
-  }
-}
-set core [$block getCoreArea]
-set core_y0 [expr {[$core yMin] / double($dbu)}]
-set core_y1 [expr {[$core yMax] / double($dbu)}]
 
 # Straps come in VDD and VSS pairs, and the block's supply pins are its M9
 # straps. M5 has twice the platform's density and M6 the platform's straps.
@@ -31,16 +17,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.2
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
 
-# M8 runs along the band at 1.92 um, the widest under the deck's 2 um limit,
-# and at 1.6 um above it. A band pair spans 4.84 um, so 6.48 um keeps 1 um to
-# the next pair. The band straps carry the accumulators' 40 mW.
-set band_pitch 6.48
-set band_straps [expr {int(ceil(($band_y1 - $core_y0) / $band_pitch))}]
-add_pdn_stripe -grid core -layer M8 -width 1.92 -spacing 1.0 -pitch $band_pitch \
-  -offset 0.5 -number_of_straps $band_straps
-set upper_offset [expr {0.5 + $band_straps * $band_pitch}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset $upper_offset \
-  -number_of_straps [expr {int(($core_y1 - $core_y0 - $upper_offset) / 10.8)}]
+# M8 runs at 1.92 um, the widest under the deck's 2 um limit, over the whole
+# core. A pair spans 4.84 um, so 6.48 um keeps 1 um to the next pair. The
+# accumulator band draws 40 mW, and the exponent register file above it
+# needs the same strap density when the bumps stand off the straps' centres.
+add_pdn_stripe -grid core -layer M8 -width 1.92 -spacing 1.0 -pitch 6.48 -offset 0.5
 
 # V6 and V8 cuts need more room than the technology LEF gives them (45 nm and
 # 57 nm), so their arrays take pitches that the deck accepts.
