@@ -483,14 +483,25 @@ placed by flow/floorplan.tcl: ``act_*``, ``wgt_*``, ``clk``, ``rst_n``, ``scan_e
 ``res_*`` and ``scan_out`` on the east edge below the keep-out, ``fault_*``, ``safety_clk`` and ``safety_rst_n`` on the
 north edge west of the keep-out. Signals route on M1 to M7.
 
+The routers' signal layers are M2 to M7 (M1 holds the cells' pins and the rails), and clock nets use M5 to M7, whose
+resistance is lowest. Run 07's global route left M5 to M7
+almost empty and put most wire on M2 and M3, where detailed routing then found nearly all of its markers, so the global
+router takes 65% of the tracks off M2, 50% off M3 and 15% off M4 to M7 (flow/global_route_pre.tcl; the platform takes
+25% everywhere). These are set only for global routing, so that the placer's routability estimate is unchanged. The
+supply pins of the cells that the repair after global routing adds are connected before detailed routing
+(flow/global_route_post.tcl). Detailed routing stops after 20 iterations, and a scripted stage in the same session
+(flow/route_fix.tcl) takes the wire off every signal net that a remaining marker names and routes those nets again, in
+up to two rounds; `make route_fix` runs the same stage on a routed database.
+
 Power
 -----
 
 VDD and VSS use M1 and M2 followpin rails, M5 straps at twice the platform's density, M6 straps, M7 straps (needed
 because M6 and M8 both run horizontally), and an M8 and M9 mesh. M9 straps are the block's supply pins. The fifteen
-SRAMs draw 60 mW at 4 mW each, 40 mW of it from the ten accumulators in the south band, so the M8 straps over the band
-are 1.92 um wide on a 6.48 um pitch, against 1.6 um on a 10.8 um pitch above it. The M9 straps repeat every 10.8 um,
-so that every 16 um bump pad covers a strap of its own net.
+SRAMs draw 60 mW at 4 mW each, 40 mW of it from the ten accumulators in the south band. The M8 straps are 1.92 um wide
+(the widest under the deck's 2 um limit) on a 6.48 um pitch over the whole core; up to run 07 they were that dense
+over the band only, with 1.6 um on a 10.8 um pitch above it, which missed the IR limit at other bump offsets (below).
+The M9 straps repeat every 10.8 um, so that every 16 um bump pad covers a strap of its own net.
 
 The chip's bumps are modelled as 16 um pads on a 50 um pitch for each rail, and each pad's footprint on the M9 straps
 is its feed. The static drop allowed is 2.5% of the supply on each rail. That is the block's share of the chip's drop,
@@ -508,7 +519,7 @@ or at its Liberty power, whichever is higher. On run 06's placement the worst of
 VSS, at the exponent register file on the west edge when the nearest pad column lies about 30 um east of it, where its
 current must cross the narrower M8 straps above the accumulator band. With every SRAM at exactly 4 mW the worst offsets
 give 2.33% and 2.07%. Carrying the band's M8 pattern (1.92 um on a 6.48 um pitch) over the whole core brought the worst
-offsets to 2.20% and 2.07% in a trial outside the flow. That grid is not yet in flow/pdn.tcl, so this target is open.
+offsets to 2.20% and 2.07% in a trial outside the flow, and flow/pdn.tcl builds that grid from run 08 on.
 
 The sign-off run analyses the drop at the anchored alignment, fed at points 4 um apart along the centre line of each
 M9 strap under a pad. scripts/bump_sources.tcl writes these points into signoff/teaberry.toml from the placed database,

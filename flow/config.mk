@@ -67,7 +67,9 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 5
 
 # Routing. Run 07's detailed router reached one marker by its fifth
-# iteration and kept it to the 64th: later markers are for a scripted stage.
+# iteration and kept it to the 64th, so it stops at 20, and a scripted
+# stage in the same session routes the marked nets again.
 export PRE_GLOBAL_ROUTE_TCL  = $(TEABERRY_FLOW)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TEABERRY_FLOW)/global_route_post.tcl
 export DETAILED_ROUTE_END_ITERATION = 20
+export POST_DETAIL_ROUTE_TCL = $(TEABERRY_FLOW)/route_fix.tcl

@@ -13,7 +13,7 @@ TEABERRY_ORFS = $(if $(FLOW_HOME),,$(error FLOW_HOME must name the OpenROAD-flow
   WORK_HOME=$(abspath $(TEABERRY_BUILD)) \
   NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan ir_estimate ir_offsets gpl place cts grt route finish
+.PHONY: synth floorplan ir_estimate ir_offsets gpl place cts grt route route_fix finish
 
 synth:
 	$(TEABERRY_ORFS) synth
@@ -42,6 +42,10 @@ grt:
 
 route:
 	$(TEABERRY_ORFS) route
+
+# the last markers of a routed database cleared in a session of their own
+route_fix:
+	$(TEABERRY_ORFS) run RUN_SCRIPT=$(TEABERRY_FLOW_DIR)/route_fix_stage.tcl RUN_LOG_NAME_STEM=5_2_route_fix
 
 finish:
 	$(TEABERRY_ORFS) finish
