@@ -80,9 +80,9 @@ model's unit tests, checks that the cases match their generator, runs the four-s
 lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database,
 the floorplan and scan checks (scripts/check_floorplan.tcl), the scan shift simulation through every chain
 (scripts/scan_shift_sim.sh), and the check that the two exponent adders share no cell (scripts/check_exp_copies.tcl)
-with its bad-input copy. The design is one level, so flat timing across a hierarchy does not apply. The sequence took
-44 minutes on a clean checkout before coverage was added, over the 20 minutes aimed at: global placement of about
-100,000 cells alone takes 33 minutes.
+with its bad-input copy. The design is one level, so flat timing across a hierarchy does not apply. CI places the
+block without the timing- and routability-driven modes (which alone took 33 minutes), because its checks read
+structure and location only; timing is judged on `make signoff`'s placement.
 
 `make signoff` builds the block from synthesis to GDS in build/teaberry and then runs scripts/signoff.sh: the whole
 `signoff` run, recorded in runs/signoff.csv, and the project's own checks on the routed database (floorplan, keep-out
