@@ -130,7 +130,10 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
 check_placement -verbose
 
 # The kit has no antenna rules, so there is nothing to repair after routing.
-log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt -verbose 1
+set all_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+log_cmd detailed_route {*}$all_args
+source $::env(POST_DETAIL_ROUTE_TCL)
 check_antennas
 if {![design_is_routed]} {
     error "kit_update: unrouted nets after detailed route"

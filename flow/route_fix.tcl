@@ -1,8 +1,7 @@
 # Clears the detailed router's last markers. Every signal net that a marker
 # of the router's report names loses its wire, gets new guides from an
 # incremental global route, and is routed again with the rest held. Sourced
-# as POST_DETAIL_ROUTE_TCL, it reads the report and arguments of the
-# detailed route that has just run.
+# after a detailed route, it takes that route's arguments from all_args.
 
 # signal nets named by the markers of a detailed router report
 proc teaberry_marker_nets {report} {
@@ -57,5 +56,6 @@ proc teaberry_route_fix {report route_args rounds} {
 }
 
 if {[info exists ::all_args]} {
-  teaberry_route_fix $::env(REPORTS_DIR)/5_route_drc.rpt $::all_args 2
+  set report [lindex $::all_args [expr {[lsearch -exact $::all_args -output_drc] + 1}]]
+  teaberry_route_fix $report $::all_args 2
 }
