@@ -597,7 +597,9 @@ reset behaviour and the throughput. Its twelve runs are listed in design.json.
      - each reset alone in mid-traffic just before an edge, no handshake while it is low, the first access after it
    * - ``inject``
      - every injection target, transient and persistent, on first, middle and last rows and on the checksum row, with
-       a held fault port that must leave more than eight records pending when the result stream stops
+       a held fault port. When the result stream stops, exactly ten records must be pending: the FIFO's eight, one in
+       the drain's record register, and the column record of the tile being completed, which holds the next tile's
+       last row. More than ten are never pending.
    * - ``range``
      - flush and saturation at both ends of the exponent range, overflowed rows with exponent marks, a correct row
        whose checksum column alone saturates

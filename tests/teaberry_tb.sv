@@ -8,6 +8,7 @@ module teaberry_tb;
   localparam int TILE_CAPACITY = 4096;
   localparam int RECORD_CAPACITY = 4096;
   localparam int FAULT_FIFO_DEPTH = 8;
+  localparam int DRAIN_RECORDS_HELD = 2;
   localparam int HOLD_SETTLE_CYCLES = 16;
   localparam int HOLD_LIMIT_CYCLES = 20000;
   localparam int HELD_ROWS_MAX = 3;
@@ -949,9 +950,11 @@ module teaberry_tb;
       if (stopped < STOP_CYCLES) begin
         final_error("the result stream went on while the fault port was never ready");
       end
-      if (fault_due[0] - fault_seen[0] <= FAULT_FIFO_DEPTH) begin
-        final_error($sformatf("the result stream stopped with %0d fault records pending, so the fault FIFO never filled",
-                              fault_due[0] - fault_seen[0]));
+      // Two records wait in the drain once the FIFO is full: one in its record register, and the column record of
+      // the tile being completed, which holds the next tile's last row and so stops the result stream.
+      if (fault_due[0] - fault_seen[0] != FAULT_FIFO_DEPTH + DRAIN_RECORDS_HELD) begin
+        final_error($sformatf("the result stream stopped with %0d fault records pending, where the fault FIFO and the drain hold %0d",
+                              fault_due[0] - fault_seen[0], FAULT_FIFO_DEPTH + DRAIN_RECORDS_HELD));
       end
       $display("fault port ready after %0d result beats and %0d fault records, with %0d records pending",
                res_received[0], fault_seen[0], fault_due[0] - fault_seen[0]);
@@ -1021,6 +1024,10 @@ module teaberry_tb;
       "inject": begin
         $display("fault records pending: at most %0d, more than %0d for %0d cycles", fault_pending_most,
                  FAULT_FIFO_DEPTH, fault_full_cycles);
+        if (fault_pending_most > FAULT_FIFO_DEPTH + DRAIN_RECORDS_HELD) begin
+          final_error($sformatf("%0d fault records pending at once, more than the fault FIFO and the drain hold",
+                                fault_pending_most));
+        end
       end
       default: begin
       end
