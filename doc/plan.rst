@@ -340,6 +340,13 @@ needs around a tile boundary. The bench measures 31 cycles a tile at D = 16, P =
 An assertion in ``drain_check`` fails any run in which a row reaches the result port more than 14 cycles after its
 first accumulator read while the port is ready.
 
+The drain reads a tile's words while its last pass is still running, in the cycles that the odd rows leave free. A
+pass that waits for its slice starts 5 cycles after the slice's last activation beat and issues the checksum row 4
+cycles later, so the first data row is issued in cycle t, 10 cycles after that beat. Rows 0 and 1 are done in cycles
+t + 22 and t + 23, the drain reads their word in cycle t + 25, and row 0 reaches the result port 13 cycles later, in
+cycle t + 38. The first row of such a tile therefore leaves the result port 48 cycles after the tile's last activation
+beat while the port is ready. If the scaling units read on every row, the drain waits for the end of the pass instead.
+
 The column check reports after the tile's last row has left, once the last row's values are in the column sums and
 the sums have been compared.
 
@@ -581,7 +588,10 @@ reset behaviour and the throughput. Its twelve runs are listed in design.json.
    * - ``workload``
      - D = 256, P = 1 back to back with upstream bubbles ahead of the pass; prints the mean cycles a pass (bound 257)
    * - ``multipass``
-     - D = 64, P = 4 and D = 8, P = 8; cycles a pass, and exactly 16 for short passes
+     - D = 64, P = 4 and D = 8, P = 8; cycles a pass, and exactly 16 for short passes. Then D = 64, P = 4,
+       D = 128, P = 2, D = 37, P = 6 and D = 16, P = 16 behind an activation stream idle 60% of the time, so that each
+       last pass waits for its slice. The first row of each of these tiles must leave within the 48 cycles derived in
+       section "Latency and loops".
    * - ``small``
      - D = 16, P = 1; cycles a tile
    * - ``bounds``

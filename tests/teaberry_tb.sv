@@ -9,6 +9,8 @@ module teaberry_tb;
   localparam int RECORD_CAPACITY = 4096;
   localparam int FAULT_FIFO_DEPTH = 8;
   localparam int DRAIN_RECORDS_HELD = 2;
+  localparam int FIRST_ROW_LATENCY = 48;
+  localparam int SLOW_ACT_GAP = 60;
   localparam int HOLD_SETTLE_CYCLES = 16;
   localparam int HOLD_LIMIT_CYCLES = 20000;
   localparam int HELD_ROWS_MAX = 3;
@@ -62,6 +64,8 @@ module teaberry_tb;
   logic [31:0] random_state = 32'h1;
 
   int    act_gap = 0;
+  int    slow_tile = TILE_CAPACITY;
+  int    slow_row = LINE_CAPACITY;
   int    wgt_gap = 0;
   logic  leading = 1'b0;
   logic  hold_shapes = 1'b0;
@@ -118,6 +122,7 @@ module teaberry_tb;
   int    tiles_done [2] = '{0, 0};
   int    tile_end_edge [2][TILE_CAPACITY];
   int    res_edge [LINE_CAPACITY];
+  int    act_edge [LINE_CAPACITY];
   logic  rst_n_sampled = 1'b0;
   int    release_edge = 0;
   logic  awaiting_first = 1'b0;
@@ -194,13 +199,18 @@ module teaberry_tb;
   assign wgt_limit = hold_shapes && hold_tile < config_tiles[phase] ? tile_hold_beat[phase][hold_tile] :
       wgt_count[phase];
 
+  // slowed for the first-row latency from slow_row on
+  int act_gap_now;
+
+  assign act_gap_now = act_index >= slow_row ? SLOW_ACT_GAP : act_gap;
+
   stream_source #(.WIDTH(73)) act_source (
     .clk,
     .rst_n,
     .seed(act_seed),
     .count(act_count[phase]),
     .beat(act_line),
-    .gap_percent(act_gap),
+    .gap_percent(act_gap_now),
     .gap_allowed(act_lead),
     .index(act_index),
     .sent(act_sent),
@@ -379,6 +389,10 @@ module teaberry_tb;
       if (pending > FAULT_FIFO_DEPTH) begin
         fault_full_cycles <= fault_full_cycles + 1;
       end
+    end
+
+    if (rst_n && act_tvalid && act_tready) begin
+      act_edge[act_sent] <= cycle;
     end
 
     // result stream against the expected file
@@ -824,6 +838,38 @@ module teaberry_tb;
     end
   endtask
 
+  // With the activation stream slowed, a tile's last pass waits for the last beat of its slice.
+  task automatic check_first_rows(input int first, input int last);
+    int last_row;
+    int latency;
+    int least;
+    int most;
+
+    if (last < first || last >= result_tiles[0] || result_tiles[0] != config_tiles[0]) begin
+      final_error($sformatf("tiles %0d to %0d of %0d left, %0d configured, too few to measure the first-row latency",
+                            first, last, result_tiles[0], config_tiles[0]));
+      return;
+    end
+    least = 0;
+    most = 0;
+    for (int t = first; t <= last; t++) begin
+      last_row = tile_first_row[0][t] + tile_depth[0][t] * tile_passes[0][t] - 1;
+      latency = res_edge[res_base[0] + tile_first_beat[0][t]] - act_edge[last_row];
+      if (t == first || latency < least) begin
+        least = latency;
+      end
+      if (latency > most) begin
+        most = latency;
+      end
+      if (latency > FIRST_ROW_LATENCY) begin
+        final_error($sformatf("tile %0d (D = %0d, P = %0d): first row %0d cycles after the last activation beat, above %0d",
+                              t, tile_depth[0][t], tile_passes[0][t], latency, FIRST_ROW_LATENCY));
+      end
+    end
+    $display("first rows of %0d tiles left %0d to %0d cycles after their last activation beats", last - first + 1,
+             least, most);
+  endtask
+
   task automatic summarize(input int slot, input int act_done, input int wgt_done, input string note);
     $display("test=%s case=%s act %0d/%0d wgt %0d/%0d res %0d/%0d fault %0d/%0d%s", test_name, slot_case[slot],
              act_done, act_count[slot], wgt_done, wgt_count[slot], res_received[slot], res_count[slot],
@@ -867,6 +913,10 @@ module teaberry_tb;
     end
     watchdog_limit = 20000 + 16 * total;
     hold_tile = next_change(1);
+    if (test_name == "multipass") begin
+      slow_tile = next_change(next_change(1) + 1);
+      slow_row = slow_tile < config_tiles[0] ? tile_first_row[0][slow_tile] : LINE_CAPACITY;
+    end
     clocks_on = 1'b1;
 
     // initial reset; the safety side leaves reset first, because the core side may drop records until it has
@@ -1009,7 +1059,8 @@ module teaberry_tb;
           final_error("the multipass case has no second shape with D + 1 below the minimum pass period");
         end
         report_throughput("multipass_pass_cycles", 0, split, 1'b1, 1'b1);
-        report_throughput("short_pass_cycles", split + 1, tiles_done[0] - 1, 1'b1, 1'b1);
+        report_throughput("short_pass_cycles", split + 1, shape_end(split + 1), 1'b1, 1'b1);
+        check_first_rows(slow_tile, tiles_done[0] - 1);
       end
       "small": begin
         report_throughput("small_tile_cycles", 0, tiles_done[0] - 1, 1'b0, 1'b0);

@@ -200,9 +200,10 @@ def workload():
     return sustained("workload", 1, [(256, 1, 8)])
 
 
-# passes of 65 cycles, then passes short enough to run at the minimum period
+# passes of 65 cycles, then passes short enough to run at the minimum period, then tiles of D >= 16 that the bench
+# feeds slowly, so that the slice and not PMIN starts each last pass
 def multipass():
-    return sustained("multipass", 2, [(64, 4, 6), (8, 8, 8)])
+    return sustained("multipass", 2, [(64, 4, 6), (8, 8, 8), (64, 4, 2), (128, 2, 2), (37, 6, 2), (16, 16, 2)])
 
 
 def small():
