@@ -618,14 +618,18 @@ reset behaviour and the throughput. Its twelve runs are listed in design.json.
    * - ``random``
      - random configurations, sizes, injections and read-backs
 
-Mutants (sign-off's draw, seed 1) are caught 29 of 30 overall and 19 of 20 in control logic. The two survivors change
-nothing that a port can see in a run of this length: a synchronizer's first stage stuck at 1 on the top bit of the fault
-FIFO's read pointer (the core side then sees one free entry fewer and loses no record, and the FIFO's depth is not
-visible at the ports, because the drain holds one more record of its own), and the inverted compare
-that pairs an odd row with its even row in a scaling unit (the extra read returns the same word, and the drain never
-reads that bank at the same time). Line coverage is 100% and branch coverage 99.3%; the weight index mismatch record,
-which only a hardware fault raises, and one recompute-flush branch that no input reaches are excluded with their
-reasons in signoff/teaberry.toml.
+Mutants (sign-off's draw, seed 1) are caught 30 of 30 overall and 20 of 20 in control logic, with one more control
+mutant replaced as proved equivalent. These figures come from the sign-off run of the lock, design, bench and mutants
+checks (``signoff run signoff/teaberry.toml --only lock,design,bench,mutants``). Two of the mutants are caught only by
+checks made for them. A synchronizer's first stage stuck at 1 on the top bit of the fault FIFO's read pointer leaves
+the core side one free entry short. The ``inject`` run then stops with nine records pending instead of ten, and later
+has eleven pending, because the core side writes into the slot of the record in the output register. The inverted
+compare that pairs an odd row with its even row in a scaling unit gives the odd row an accumulator read of its own. The
+word read is the same, but the drain finds no free read cycle in that column until the last pass ends, and the first
+rows of the slowly fed ``multipass`` tiles leave 51 to 163 cycles after their last activation beats instead of 48.
+
+Line coverage is 100% and branch coverage 99.3%. The weight index mismatch record, which only a hardware fault raises,
+and one recompute-flush branch that no input reaches are excluded with their reasons in signoff/teaberry.toml.
 
 Kit update ECO
 --------------
