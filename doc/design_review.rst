@@ -158,8 +158,8 @@ existed. Each was worked through the design as it stood, and where it held, the 
      - medium
      - None in the design, since the drain waits at the next record while the FIFO is full. The testbench now counts
        the records that are due by the result beats that have left and not yet taken at the fault port.
-     - ``inject``: the result stream stops with 10 records pending (more than eight are required), resumes once the
-       port is ready, and all 167 records arrive in order: passing.
+     - ``inject``: the result stream stops with 10 records pending (exactly ten are required, and never more),
+       resumes once the port is ready, and all 167 records arrive in order: passing.
    * - R18
      - P = 1, every mantissa -128, ea = ew = 182. Each data column holds exactly 2^127 and the checksum column
        (2^129) saturates. An overflow test on the data columns alone would check 4 x 2^17 units against the saturated

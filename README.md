@@ -36,7 +36,7 @@ routing, with placement parasitics, unless the last column names another run.
 | static IR drop | 2.5% per rail at every bump offset, 4 mW per SRAM | anchored bumps: estimate 1.82% VDD, 1.61% VSS; worst offset 3.08% VDD, 2.77% VSS (open) | 06, flow/ir_offsets.tcl |
 | size | about 50,000 cells (locked limit 100,000) | 100,051 cells after synthesis | 07 |
 | scan | 15 core chains and one safety chain, no mixed domains | 16 chains of 33 to 1,209 flip-flops (06); all 16 flushed in the shift simulation | 06, CI |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants` on HEAD |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants` on HEAD |
 | coverage | 90% of lines and branches | 100% lines, 99.3% branches | `signoff --only coverage` |
 | ECO for the kit update | no banned cell, targets met under new RC | scripts written, not yet run on a routed database | eco/ |
 
