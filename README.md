@@ -82,7 +82,8 @@ the floorplan and scan checks (scripts/check_floorplan.tcl), the scan shift simu
 (scripts/scan_shift_sim.sh), and the check that the two exponent adders share no cell (scripts/check_exp_copies.tcl)
 with its bad-input copy. The design is one level, so flat timing across a hierarchy does not apply. CI places the
 block without the timing- and routability-driven modes (which alone took 33 minutes), because its checks read
-structure and location only; timing is judged on `make signoff`'s placement.
+structure and location only; timing is judged on `make signoff`'s placement. The sequence took 14.6 minutes through
+`bash .ci/run` with an empty HOME on a clean checkout of c499aa5.
 
 `make signoff` builds the block from synthesis to GDS in build/teaberry and then runs scripts/signoff.sh: the whole
 `signoff` run, recorded in runs/signoff.csv, and the project's own checks on the routed database (floorplan, keep-out
