@@ -186,7 +186,7 @@ existed. Each was worked through the design as it stood, and where it held, the 
        straps no longer lie under the pads.
      - medium
      - The limit now holds at every offset across one pitch, analysed by flow/ir_offsets.tcl. With the SRAMs at 4 mW or
-       their Liberty power, the worst offsets miss (3.08% on VDD, 2.77% on VSS) at the exponent register file on the
-       west edge. The band's M8 pattern over the whole core brings them to 2.20% and 2.07% in a trial, and is not yet in
-       the flow.
-     - flow/ir_offsets.tcl on run 06's placement: failing, listed in signoff/pending.
+       their Liberty power, run 06's grid missed at the worst offsets (3.08% on VDD, 2.77% on VSS) at the exponent
+       register file on the west edge. The M8 straps now run at the band's 1.92 um on a 6.48 um pitch over the whole
+       core.
+     - flow/ir_offsets.tcl on run 08's placement: worst 2.16% on VDD and 2.04% on VSS over 25 offsets a rail: passing.

@@ -526,7 +526,9 @@ or at its Liberty power, whichever is higher. On run 06's placement the worst of
 VSS, at the exponent register file on the west edge when the nearest pad column lies about 30 um east of it, where its
 current must cross the narrower M8 straps above the accumulator band. With every SRAM at exactly 4 mW the worst offsets
 give 2.33% and 2.07%. Carrying the band's M8 pattern (1.92 um on a 6.48 um pitch) over the whole core brought the worst
-offsets to 2.20% and 2.07% in a trial outside the flow, and flow/pdn.tcl builds that grid from run 08 on.
+offsets to 2.20% and 2.07% in a trial outside the flow, and flow/pdn.tcl builds that grid from run 08 on. On run 08's
+placement the worst offsets give 2.16% on VDD (offset 40, 20 um) and 2.04% on VSS (offset 20, 40 um), both at the
+exponent register file, with 68.8 mW in all.
 
 The sign-off run analyses the drop at the anchored alignment, fed at points 4 um apart along the centre line of each
 M9 strap under a pad. scripts/bump_sources.tcl writes these points into signoff/teaberry.toml from the placed database,
