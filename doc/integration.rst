@@ -2,14 +2,14 @@ Integration notes
 =================
 
 Teaberry-CMU is hardened as one flat block, ``teaberry``, and the chip instantiates it 256 times. This page lists what
-the chip must provide and respect. The ports and their protocols are specified in doc/interface.rst.
+the chip must provide and respect. The ports and their protocols are specified in the Teaberry-CMU interface.
 
 Clocks and resets
 -----------------
 
 ``clk`` runs at 943 ps and ``safety_clk`` at 4.0 ns, asynchronous to each other. Each reset is active low and may be
 asserted and released at any time, without a clock: the synchronizer clears at once and holds its domain in reset for
-two edges of the domain's clock after the release. A reset of one domain alone is allowed; doc/interface.rst ("Resets") states what each side sees.
+two edges of the domain's clock after the release. A reset of one domain alone is allowed; the Teaberry-CMU interface ("Resets") states what each side sees.
 The block contains its own reset synchronizers, so the chip's reset tree needs no release timing at the block.
 
 Port timing
@@ -57,7 +57,7 @@ Physical
 Signals use M1 to M7. The block's supply pins are its VDD and VSS straps on M9, 1.6 um wide on a 10.8 um pitch; M8
 and M9 above the block belong to the supply mesh. The chip's bumps are assumed at 16 um on a 50 um pitch for each rail,
 with a VDD row and a VSS row over the accumulator band on the south edge, and the bump columns anchored on the block's
-west SRAM column (doc/plan.rst, "Power"). The process monitor sits in the northeast keep-out, which holds no cell and no
+west SRAM column (Teaberry-CMU specification, "Power"). The process monitor sits in the northeast keep-out, which holds no cell and no
 wire below M6. Pins: streams, ``clk``, ``rst_n``, ``scan_en`` and ``scan_in`` on the west edge; results and ``scan_out``
 on the east edge below the keep-out; the fault port, ``safety_clk`` and ``safety_rst_n`` on the north edge west of the
 keep-out.

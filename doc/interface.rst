@@ -4,7 +4,7 @@ Teaberry-CMU interface
 Teaberry-CMU is seen from outside through two input streams (activations and weights), one output stream (results
 and configuration read-back), a fault port on the safety island's clock, and the scan ports. Everything here can be
 observed at the ports of ``teaberry`` and is sufficient to build a self-checking testbench. The arithmetic that produces
-each result word is defined in the specification (doc/plan.rst, sections "Number formats" to "Self-test injection").
+each result word is defined in the specification (Teaberry-CMU specification, sections "Number formats" to "Self-test injection").
 
 ``COLUMNS`` (written C below) is 4. Bit positions that depend on C are given for C = 4.
 

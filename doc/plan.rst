@@ -8,7 +8,7 @@ is checked against the checksum column before it leaves, every output column is 
 row after the tile's last row, and a row that fails is recomputed from the retained activations. The block is
 implemented flat as one level, ``teaberry``, on ASAP7 at 1.06 GHz. C is the parameter ``COLUMNS`` and is 4.
 
-The ports, packets, flags and records are specified in doc/interface.rst. This document specifies the function behind
+The ports, packets, flags and records are specified in the Teaberry-CMU interface. This document specifies the function behind
 them and the implementation.
 
 Number formats
@@ -137,7 +137,7 @@ fails it leaves with the recomputed and uncorrectable flags and an uncorrectable
 Self-test injection
 -------------------
 
-A configuration packet can arm one injection for the next tile (doc/interface.rst, "Configuration packet"). It acts on
+A configuration packet can arm one injection for the next tile (Teaberry-CMU interface, "Configuration packet"). It acts on
 pass 0 of that tile, on the data row ``inject_row``, or on the checksum row when ``inject_checksum_row`` is set:
 
 - a column target n (0 to C) inverts bit b of that column's integer y, taken as 21-bit two's complement, before the
