@@ -1,12 +1,16 @@
-# Clears the detailed router's last markers. Every signal net that a marker
-# of the router's report names loses its wire, gets new guides from an
-# incremental global route, and is routed again with the rest held. Sourced
-# after a detailed route, it takes that route's arguments from all_args.
+# Clears the detailed router's last markers. The signal nets that a marker
+# names, and those of every cell within a margin of it, lose their wires, get
+# new guides from an incremental global route, and are routed again with the
+# rest held. Rerouting only the named nets tends to rebuild the same marker,
+# so each round widens the margin. Sourced after a detailed route, it takes
+# that route's arguments from all_args.
 
-# signal nets named by the markers of a detailed router report
-proc teaberry_marker_nets {report} {
+# signal nets around the markers of a detailed router report
+proc teaberry_marker_nets {report margin} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set markers 0
+  set boxes {}
   set nets [dict create]
   set stream [open $report]
   while {[gets $stream line] >= 0} {
@@ -21,20 +25,48 @@ proc teaberry_marker_nets {report} {
         if {$net eq "NULL"} {
           error "route_fix: marker names net $name, which the block does not have"
         }
-        if {![$net isSpecial]} {
-          dict set nets $name $net
+        dict set nets [$net getName] $net
+      }
+    } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line \
+                 - x0 y0 x1 y1]} {
+      lappend boxes [list [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
+                          [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]]
+    }
+  }
+  close $stream
+  if {[llength $boxes] != $markers} {
+    error "route_fix: $markers markers but [llength $boxes] boxes in $report"
+  }
+
+  foreach inst [$block getInsts] {
+    set bbox [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$bbox xMax] < $x0 || [$bbox xMin] > $x1 || [$bbox yMax] < $y0 || [$bbox yMin] > $y1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+          dict set nets [$net getName] $net
         }
       }
     }
   }
-  close $stream
-  return [list $markers [dict values $nets]]
+
+  set signal_nets {}
+  dict for {name net} $nets {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend signal_nets $net
+    }
+  }
+  return [list $markers $signal_nets]
 }
 
 proc teaberry_route_fix {report route_args rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
-    lassign [teaberry_marker_nets $report] markers nets
-    puts "route_fix: round $round, $markers markers on [llength $nets] signal nets"
+    lassign [teaberry_marker_nets $report $round] markers nets
+    puts "route_fix: round $round, $markers markers, [llength $nets] signal nets within $round um"
     if {$markers == 0} {
       return
     }
@@ -51,7 +83,7 @@ proc teaberry_route_fix {report route_args rounds} {
     global_route -end_incremental
     detailed_route {*}$route_args
   }
-  lassign [teaberry_marker_nets $report] markers nets
+  lassign [teaberry_marker_nets $report 0] markers nets
   puts "route_fix: $markers markers after $rounds rounds"
 }
 
