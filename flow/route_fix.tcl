@@ -63,8 +63,74 @@ proc teaberry_marker_nets {report margin} {
   return [list $markers $signal_nets]
 }
 
+# An M1 marker on the edge between two abutting cells comes from their pin
+# shapes, which no routing clears: the right cell moves one site east, or the
+# left one west, where the row has room.
+proc teaberry_shift_abutting {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set moved 0
+  foreach {- x0 y0 x1 y1 layer} [regexp -all -inline \
+      {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} $text] {
+    if {$layer ne "M1"} {
+      continue
+    }
+    set x0 [expr {round($x0 * $dbu)}]
+    set x1 [expr {round($x1 * $dbu)}]
+    set y [expr {round(($y0 + $y1) / 2.0 * $dbu)}]
+    set left NULL
+    set right NULL
+    set row_insts {}
+    foreach inst [$block getInsts] {
+      set bbox [$inst getBBox]
+      if {[$bbox yMin] > $y || [$bbox yMax] < $y} {
+        continue
+      }
+      lappend row_insts $inst
+      if {[$bbox xMax] >= $x0 - $site && [$bbox xMax] <= $x1 + $site} {
+        set left $inst
+      }
+      if {[$bbox xMin] >= $x0 - $site && [$bbox xMin] <= $x1 + $site} {
+        set right $inst
+      }
+    }
+    if {$left eq "NULL" || $right eq "NULL" || $left eq $right} {
+      continue
+    }
+    foreach {inst step} [list $right $site $left [expr {-$site}]] {
+      if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      set bbox [$inst getBBox]
+      set core [$block getCoreArea]
+      set free [expr {[$bbox xMin] + $step >= [$core xMin] && [$bbox xMax] + $step <= [$core xMax]}]
+      foreach other $row_insts {
+        set obox [$other getBBox]
+        if {$other ne $inst && [$obox xMin] < [$bbox xMax] + $step && [$obox xMax] > [$bbox xMin] + $step} {
+          set free 0
+        }
+      }
+      if {$free} {
+        lassign [$inst getLocation] x y_location
+        $inst setLocation [expr {$x + $step}] $y_location
+        puts "route_fix: [$inst getName] moved [expr {$step / double($dbu)}] um"
+        incr moved
+        break
+      }
+    }
+  }
+  return $moved
+}
+
 proc teaberry_route_fix {report route_args rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
+    if {[teaberry_shift_abutting $report] > 0} {
+      check_placement -verbose
+    }
     lassign [teaberry_marker_nets $report $round] markers nets
     puts "route_fix: round $round, $markers markers, [llength $nets] signal nets within $round um"
     if {$markers == 0} {
