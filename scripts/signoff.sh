@@ -28,7 +28,8 @@ step "floorplan and scan targets after placement" openroad -exit -no_init -db "$
 step "floorplan, keep-out and scan targets after routing" openroad -exit -no_init -db "$FINAL" scripts/check_floorplan.tcl
 step "threshold voltage share" openroad -exit -no_init -db "$FINAL" scripts/check_vt.tcl
 step "clock skew, insertion delay and port registers" \
-  env CLOCK_ODB="$FINAL" CLOCK_SDC=constraints/teaberry_func.sdc openroad -no_init -exit scripts/clock_report.tcl
+  env CLOCK_ODB="$FINAL" CLOCK_SDC=constraints/teaberry_func.sdc \
+  CLOCK_SPEF="$OUT/parasitics/SS.spef $OUT/parasitics/FF.spef" openroad -no_init -exit scripts/clock_report.tcl
 step "clock report fails on a port register behind a deep branch" clock_report_bad
 step "exponent adder copies apart" env EXP_ODB="$FINAL" openroad -no_init -exit scripts/check_exp_copies.tcl
 step "scan shift simulation through every chain" bash scripts/scan_shift_sim.sh "$FINAL"
