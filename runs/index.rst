@@ -4,7 +4,7 @@ Runs
 Each run that decided something has a record beside this table. Slack is at the slow corner (SS, 0.63 V, 100 C) with
 placement parasitics, 5% derates and 28 ps of setup uncertainty, on the flow's constraints (``scan_en`` free) unless
 the record says otherwise. Hold, overflow at global routing and DRC come with the clock tree and routing, which run 07
-is the first to reach.
+is the first to reach. Run 08's figures come from sign-off's extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -81,3 +81,12 @@ is the first to reach.
      - 0
      - 1 (router, M1 spacing)
      - 13,860 (design area 21,572 with the SRAMs)
+   * - 08 routed block, whole sign-off
+     - 51b0d9b (flow e81daf5, scripts 2662a69)
+     - GDS and the whole sign-off run (SS, TT and FF from sign-off's extraction)
+     - func +14.9 (SS)
+     - 0
+     - func and shift +8.3 (SS), -3.8 (FF, 8 endpoints)
+     - 0
+     - 1 (router, M1 spacing); deck 0
+     - 13,867

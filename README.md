@@ -6,38 +6,41 @@ tiles, FP32 partial tiles accumulate in ten two-port SRAMs, and every output row
 checksum column and a checksum activation row before it leaves. A row that fails is recomputed from the retained
 activations, and faults are reported on a port in the safety island's clock domain.
 
-![run 07 after clock tree and global routing](runs/layout.png)
+![run 08, the routed and filled block](runs/layout.png)
 
 ## Status
 
 The design is **not signed off**. The RTL, its specification, the reference model and the testbench are complete at
-full size (COLUMNS = 4, 15 SRAMs, about 100,000 cells), and the RTL is frozen. Run 07 builds the block from a clean
-checkout with `make signoff` (runs/07-clock-tree-and-routing.rst): it meets 943 ps through the clock tree and global
-routing, with no routing overflow. Its detailed routing ended with one M1 spacing marker, and its fill and final
-stages were still running at commit time. So the GDS, the whole
-`signoff` run, the hand-off views and the late kit update's ECO are still open, and signoff/pending lists what is known
-to fail or was not yet measured. Figures below come from run 07 at commit bb91c4e (RTL of 51b0d9b) after global
-routing, with placement parasitics, unless the last column names another run.
+full size (COLUMNS = 4, 15 SRAMs, about 100,000 cells), and the RTL is frozen. Run 08 builds the block from a clean
+checkout to GDS with `make signoff` and runs the whole `signoff` command on it (runs/08-whole-signoff.rst). Setup holds
+at every corner in both modes (+14.9 ps at SS), and every check passes but four, which signoff/pending lists: hold
+misses by 3.8 ps at FF on 8 endpoints into a weight SRAM, 60 pins exceed the 0.32 ns transition limit and 14
+`scan_out` ports have no buffer, 4 clock pins exceed 60 ps of transition at TT, and one M1 spacing marker is left from
+detailed routing. These need a closure stage on the routed database. The hand-off views and the kit update's ECO have
+not yet run on it. Figures below come from run 08 at commit e81daf5 (RTL of 51b0d9b, scripts of 2662a69), from
+sign-off's own extraction, unless the last column names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.06 GHz (943 ps) at SS, 0.63 V, 100 C | func WNS +25.8 ps, TNS 0 (global routing) | 07 |
-| hold | no miss at SS or FF | func +13.0 ps at SS, +5.0 ps at FF (global routing) | 07 |
-| safety clock | 250 MHz, asynchronous | +1.76 ns (global routing) | 07 |
-| fast corner setup | no miss | +216.1 ps | 07 |
-| clock tree | port registers within 47 ps of the mean arrival | clk skew 80.5 ps (SS), 53.6 ps (FF); worst port group `wgt_*` +42.2 ps | 07, scripts/clock_report.tcl |
+| core clock | 1.06 GHz (943 ps) at SS, 0.63 V, 100 C | func WNS +14.9 ps, TNS 0; TT +132.2 ps, FF +189.9 ps | 08, signoff |
+| hold | no miss at SS, TT or FF | +8.3 ps SS, +4.3 ps TT, -3.8 ps FF (8 endpoints, open) | 08, signoff |
+| safety clock | 250 MHz, asynchronous | +1.76 ns at SS | 08, signoff |
+| scan shift mode | no miss | setup met; hold as func | 08, signoff |
+| clock tree | port registers within 47 ps of the mean arrival | clk skew 95.0 ps (SS), 57.4 ps (FF), mean 353.6 ps (SS); worst port group `wgt_*` +40.4 ps | 08, scripts/clock_report.tcl |
 | throughput | a 256-row pass in 257 cycles | 257.0 cycles (`FIGURE pass_cycles`) | bench `workload` |
 | latency | accumulator read to result port at most 14 cycles | 12 to 14, asserted in every bench run | bench |
-| SLVT share | at most 25% of cells | 11.9% (placed) | 06 |
-| outline | rectangle 1.5:1, utilization 53% | die 247.10 x 164.16 um (1.505:1), core 242.78 x 159.84 um, 53.37% placed, 56% after repair | 06, 07 |
-| keep-out | northeast, a quarter of the width by a fifth of the height, no cells, no routing below M6 | 0 cells, M1 to M5 blocked; 0 routed shapes below M6 (routed database) | 07 |
-| pin edges | streams west, results east, safety port north west of the keep-out | 417 of 417 ports | 07 |
-| routing | signals on M1 to M7, no overflow, no DRC marker | global routing: no overflow; detailed routing: 1 marker (M1 spacing) after 64 iterations, 512,160 um | 07 |
-| static IR drop | 2.5% per rail at every bump offset, 4 mW per SRAM | anchored bumps: estimate 1.82% VDD, 1.61% VSS; worst offset 3.08% VDD, 2.77% VSS (open) | 06, flow/ir_offsets.tcl |
-| size | about 50,000 cells (locked limit 100,000) | 100,051 cells after synthesis | 07 |
-| scan | 15 core chains and one safety chain, no mixed domains | 16 chains of 33 to 1,209 flip-flops (06); all 16 flushed in the shift simulation | 06, CI |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants` on HEAD |
-| coverage | 90% of lines and branches | 100% lines, 99.3% branches | `signoff --only coverage` |
+| SLVT share | at most 25% of cells | 12.13% of 104,403 cells | 08, scripts/check_vt.tcl |
+| outline | rectangle 1.5:1, utilization 53% | die 247.10 x 164.16 um (1.505:1), core 242.78 x 159.84 um, 53.36% placed, 55.6% routed | 08 |
+| keep-out | northeast, a quarter of the width by a fifth of the height, no cells, no routing below M6 | 0 cells, M1 to M5 blocked; 0 routed shapes below M6 | 08, scripts/check_floorplan.tcl |
+| pin edges | streams west, results east, safety port north west of the keep-out | 417 of 417 ports | 08 |
+| routing | signals on M1 to M7, no overflow, no DRC marker | global routing: no overflow; 509,056 um; 1 router marker (M1 spacing, open); DRC deck 0 | 08, signoff |
+| LVS | clean | passed (metal traced to the cells' pins; the kit has no LVS deck) | 08, signoff |
+| power | on the workload | 167.4 mW at TT, 118.8 mW of it the SRAMs' stated power | 08, signoff |
+| static IR drop | 2.5% per rail at every bump offset, 4 mW per SRAM | sign-off at the anchored bumps: VDD 1.85%, VSS 1.84%; worst offset 2.16% VDD, 2.04% VSS | 08, signoff, flow/ir_offsets.tcl |
+| size | about 50,000 cells (locked limit 100,000) | 100,036 cells after synthesis | 08, signoff |
+| scan | 15 core chains and one safety chain, no mixed domains | 16 chains of 33 to 1,209 flip-flops, all flushed in the shift simulation | 08, CI |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 08, signoff |
+| coverage | 90% of lines and branches | 100% lines, 99.3% branches | 08, signoff |
 | ECO for the kit update | no banned cell, targets met under new RC | scripts written, not yet run on a routed database | eco/ |
 
 ## RTL freeze
@@ -95,6 +98,7 @@ takes hours and runs outside CI.
 | `make cases` | regenerates tests/cases from the model |
 | `make bench` | the top-level testbench through `signoff` |
 | `make synth`, `floorplan`, `gpl`, `place`, `cts`, `grt`, `route`, `finish` | the flow up to each stage, in build/teaberry |
+| `make route_fix` | the detailed router's last markers cleared on the routed database, in a session of its own |
 | `make signoff` | the flow to GDS, the whole sign-off and the project's own checks |
 | `make eco` | the kit update's ECO on the routed block, in build/eco, and its own checks |
 | `make views` | hand-off views of the routed block in build/views: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC |
