@@ -5,8 +5,9 @@ Run 08 is `make signoff NUM_CORES=8` on a clean checkout of commit e81daf5 (RTL 
 changes three things. The M8 straps run at 1.92 um on a 6.48 um pitch over the whole core, the global router takes 65%
 of the tracks off M2, 50% off M3 and 15% off M4 to M7, and the cells that the repair after global routing adds get
 their supply connections before detailed routing. Detailed routing stops after 20 iterations. The checkout was moved to
-2662a69 during the clock tree stage, before the sign-off scripts ran. That commit changes no input of the flow that
-the run had not already read, and brings the testbench checks for the two former mutant survivors. Excerpts of its
+2662a69 during the clock tree stage. That commit adds flow/route_fix.tcl as the detailed router's last step, which
+the run then used because the flow reads its configuration again at each stage (below), and brings the testbench checks
+for the two former mutant survivors. The stages before detailed routing had no input that the two commits differ in. Excerpts of its
 reports are in runs/08/: the global route's congestion, the router's last markers, the IR drop at every bump offset,
 the clock report and the first sign-off run's verdicts.
 
