@@ -144,15 +144,48 @@ Timing, worst slack in ps from sign-off's own extraction (setup uncertainty 28 p
      - +1,955
    * - shift
      - SS, TT, FF
-     - +9,072, +9,189, +9,247 (scan shift clock)
+     - +9,072, +9,189, +9,247
      - 0
      - +8.3, +4.3, -3.8
-     - 
+     - +7,759, +7,886, +7,955
 
-The worst setup path at SS runs from ``activations.checksum.align_shift[1]`` to ``activations.checksum.lane[7].sum[17]``;
-the next ones come from ``res_tready`` into the result skid buffer (+24.3 ps). The eight hold misses at FF run from the
-weight skid buffer into the write data of the first weight SRAM (``weights.fifo.bank[0].store.u_macro``), whose pins
-need about 50 ps of hold at every corner::
+In both modes the crossings bounded at 943 ps (``faults.storage`` to ``faults.fault_data``) have +621.0 ps at SS,
++726.0 ps at TT and +783.4 ps at FF, which is the worst setup slack of the shift mode. The worst paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - slack (ps)
+     - from
+     - to
+   * - func SS setup
+     - +14.9
+     - ``activations.checksum.align_shift[1]``
+     - ``activations.checksum.lane[7].sum[17]``
+   * - func TT and FF setup
+     - +132.2, +189.9
+     - port ``res_tready``
+     - ``results.skid.out_data[58]``
+   * - shift SS, TT and FF setup
+     - +7,759, +7,886, +7,955
+     - port ``fault_ready``
+     - ``faults.fault_data[2]``
+   * - func and shift SS hold
+     - +8.3
+     - ``datapath.g_column[4].u_unit.u_add.out_sum[13]``
+     - ``datapath.g_column[4].u_unit.u_add.add_sum[21]``
+   * - func and shift TT hold
+     - +4.3
+     - ``drain.tolerance[0].unit.units_lift[3]``
+     - ``drain.row_marks[165]``
+   * - func and shift FF hold
+     - -3.8
+     - ``weights.skid.out_data[40]``
+     - ``weights.fifo.bank[0].store.u_macro`` (``wd_in[168]``)
+
+At SS the paths from ``res_tready`` into the result skid buffer follow at +24.3 ps. The eight hold misses at FF run
+from the weight skid buffer into the write data of the first weight SRAM::
 
     fail hold/func/FF: -0.003767 ns (at least 0), weights.skid.out_data[40]$_SDFFE_PN0P_/QN to
          weights.fifo.bank[0].store.u_macro/wd_in[168]; 8 of 38610 endpoints miss, by 0.01307 ns in all
