@@ -244,4 +244,9 @@ The four open checks need one closure stage on the routed database: hold repair 
 transition repair against the 0.32 ns limit on extracted parasitics, a buffer on each ``scan_out`` port, the leaf
 clock nets over 60 ps at TT, and the M1 marker by flow/route_fix.tcl's cell move, each followed by an incremental
 route. Every detailed route of this block takes about 40 minutes, even for a few nets, because the router makes three
-passes over the whole die. The hand-off views and the kit update's ECO have not run on this database.
+passes over the whole die. The kit update's ECO has not run on this database.
+
+The hand-off views were written from run 08 by the flow's abstract step, once with the slow corner alone and once with
+the fast one. The clock-to-output of ``res_tvalid`` at the smallest load is 676.7 ps in the slow view and 415.2 ps in
+the fast one. The views were written from the flow's constraints, whose driving cells write_timing_model counts into
+every arc; that effect was not measured.

@@ -16,8 +16,8 @@ checkout to GDS with `make signoff` and runs the whole `signoff` command on it (
 at every corner in both modes (+14.9 ps at SS), and every check passes but four, which signoff/pending lists: hold
 misses by 3.8 ps at FF on 8 endpoints into a weight SRAM, 60 pins exceed the 0.32 ns transition limit and 14
 `scan_out` ports have no buffer, 4 clock pins exceed 60 ps of transition at TT, and one M1 spacing marker is left from
-detailed routing. These need a closure stage on the routed database. The hand-off views and the kit update's ECO have
-not yet run on it. Figures below come from run 08 at commit e81daf5 (RTL of 51b0d9b, scripts of 2662a69), from
+detailed routing. These need a closure stage on the routed database. The hand-off views (`make views`) were written
+from it, one corner a session; the kit update's ECO has not yet run on it. Figures below come from run 08 at commit e81daf5 (RTL of 51b0d9b, scripts of 2662a69), from
 sign-off's own extraction, unless the last column names another run.
 
 | target | specification | measured | run |
