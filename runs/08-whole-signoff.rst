@@ -248,5 +248,7 @@ passes over the whole die. The kit update's ECO has not run on this database.
 
 The hand-off views were written from run 08 by the flow's abstract step, once with the slow corner alone and once with
 the fast one. The clock-to-output of ``res_tvalid`` at the smallest load is 676.7 ps in the slow view and 415.2 ps in
-the fast one. The views were written from the flow's constraints, whose driving cells write_timing_model counts into
-every arc; that effect was not measured.
+the fast one. They were written from the flow's constraints, which put a BUFx2 driving cell on every input, the clock
+port too. write_timing_model counts the clock port's driving cell into every arc, so a top level would read hold at
+this block's ports as better than it is. Views from constraints without the driving cell are still to be written, and
+the size of the effect on this block was not measured.
