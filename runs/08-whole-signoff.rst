@@ -9,7 +9,7 @@ their supply connections before detailed routing. Detailed routing stops after 2
 the run then used because the flow reads its configuration again at each stage (below), and brings the testbench checks
 for the two former mutant survivors. The stages before detailed routing had no input that the two commits differ in. Excerpts of its
 reports are in runs/08/: the global route's congestion, the router's last markers, the IR drop at every bump offset,
-the clock report and the first sign-off run's verdicts.
+the clock report and the two sign-off runs' verdicts.
 
 Flow
 ----
@@ -111,7 +111,10 @@ The flow then filled the rows, wrote the final report and streamed the GDS, and 
 `signoff run signoff/teaberry.toml --record` in 34 minutes on 12 jobs, and the project's own checks after it. Its
 figures are in runs/signoff.csv. The verdict was SIGNOFF FAIL, but every check but four failed only because its
 pending row, written before any whole run, found nothing to fail. With the pending list corrected, a second whole run
-(without --record, so that the record check compares against the first) gave the verdict below.
+(without --record, so that the record check compares against the first) took 35 minutes on 10 jobs and gave::
+
+    SIGNOFF OPEN teaberry (not signed off): 26 passed; open: routing, slack, clocks, electrical;
+            not applicable: frozen, antenna, rebuilt, levels
 
 Timing, worst slack in ps from sign-off's own extraction (setup uncertainty 28 ps, hold 8 ps, 5% derates):
 

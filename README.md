@@ -12,8 +12,9 @@ activations, and faults are reported on a port in the safety island's clock doma
 
 The design is **not signed off**. The RTL, its specification, the reference model and the testbench are complete at
 full size (COLUMNS = 4, 15 SRAMs, about 100,000 cells), and the RTL is frozen. Run 08 builds the block from a clean
-checkout to GDS with `make signoff` and runs the whole `signoff` command on it (runs/08-whole-signoff.rst). Setup holds
-at every corner in both modes (+14.9 ps at SS), and every check passes but four, which signoff/pending lists: hold
+checkout to GDS with `make signoff` and runs the whole `signoff` command on it (runs/08-whole-signoff.rst), whose
+verdict is SIGNOFF OPEN: 26 checks pass and four are open. Setup holds
+at every corner in both modes (+14.9 ps at SS). signoff/pending lists the open checks: hold
 misses by 3.8 ps at FF on 8 endpoints into a weight SRAM, 60 pins exceed the 0.32 ns transition limit and 14
 `scan_out` ports have no buffer, 4 clock pins exceed 60 ps of transition at TT, and one M1 spacing marker is left from
 detailed routing. These need a closure stage on the routed database. The hand-off views (`make views`) were written
