@@ -43,6 +43,11 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 # chain 15 holds the safety_clk flops, west to east
 lappend chains [lmap entry [lsort -integer -index 1 [lmap inst $safety_flops {placed_at $inst}]] {lindex $entry 0}]
 
+set scan_out_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+if {$scan_out_buffer eq "NULL"} {
+  error "scan: no BUFx2_ASAP7_75t_L for the scan_out ports"
+}
+
 # The scan outputs are tied low in the RTL. Each tie is removed as its port
 # takes the last flop of its chain.
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
@@ -68,7 +73,20 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
     odb::dbNet_destroy $tied
   }
-  $port connect $net
+  # The flow buffered the ports before this stitch, so each scan_out gets
+  # its own buffer here, placed at the port; the resizer sizes it and the
+  # detailed placer legalizes it.
+  set buffer [odb::dbInst_create $block $scan_out_buffer "scan_out_buffer_$chain"]
+  set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out_net
+  $port connect $out_net
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set buffer_x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set buffer_y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
 }
 
 # flops that stay out of the chains
