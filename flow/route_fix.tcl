@@ -73,7 +73,7 @@ proc teaberry_shift_abutting {report} {
   set stream [open $report]
   set text [read $stream]
   close $stream
-  set moved 0
+  set moved {}
   foreach {- x0 y0 x1 y1 layer} [regexp -all -inline \
       {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} $text] {
     if {$layer ne "M1"} {
@@ -98,7 +98,8 @@ proc teaberry_shift_abutting {report} {
         set right $inst
       }
     }
-    if {$left eq "NULL" || $right eq "NULL" || $left eq $right} {
+    # A pair gives several markers on one edge, and is moved once.
+    if {$left eq "NULL" || $right eq "NULL" || $left eq $right || $left in $moved || $right in $moved} {
       continue
     }
     foreach {inst step} [list $right $site $left [expr {-$site}]] {
@@ -118,12 +119,12 @@ proc teaberry_shift_abutting {report} {
         lassign [$inst getLocation] x y_location
         $inst setLocation [expr {$x + $step}] $y_location
         puts "route_fix: [$inst getName] moved [expr {$step / double($dbu)}] um"
-        incr moved
+        lappend moved $inst
         break
       }
     }
   }
-  return $moved
+  return [llength $moved]
 }
 
 proc teaberry_route_fix {report route_args rounds} {
