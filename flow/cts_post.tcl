@@ -1,6 +1,7 @@
 # SRAM clock pins onto the register tree
-# Each pin goes to the nearest leaf buffer of the tree built on its own net,
-# or back to that net where the tree has no buffer.
+
+# the leaf buffers of the tree built on a clock net: buffers whose output
+# drives something other than a buffer
 proc tree_leaf_buffers {root_net} {
   set leaves {}
   set nets [list $root_net]
@@ -31,28 +32,71 @@ proc tree_leaf_buffers {root_net} {
   return $leaves
 }
 
+# Each SRAM gets a leaf buffer of its own, of the tree's buffer type, driven
+# from the net that drives the leaf buffer nearest its clock pins, so that it
+# sits at the same depth as the registers. A clock pin of an SRAM loads 25 fF,
+# as much as some fifty register clock pins: hung on a register leaf, as in
+# run 08, the two pins of an accumulator SRAM slowed that leaf to 64 ps of
+# transition at TT. Where the tree has no buffer, the pins go back to their
+# own net.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set leaf_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+if {$leaf_master eq "NULL"} {
+  error "cts_post: no master $::env(CTS_BUF_LIST) for the SRAM leaf buffers"
+}
+set pins_of [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root_net
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set target_net $root_net
-  set nearest_distance 0
-  set leaves [tree_leaf_buffers $root_net]
-  if {[llength $leaves] > 0} {
-    set nearest_distance inf
-    foreach leaf $leaves {
-      lassign [$leaf getLocation] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
-      if {$distance < $nearest_distance} {
-        set target_net [[$leaf findITerm Y] getNet]
-        set nearest_distance $distance
-      }
+  dict lappend pins_of [[$iterm getInst] getName] $entry
+}
+set sram_leaf 0
+dict for {sram entries} $pins_of {
+  set root_net [lindex $entries 0 1]
+  set x_sum 0
+  set y_sum 0
+  foreach entry $entries {
+    lassign [[lindex $entry 0] getAvgXY] found pin_x pin_y
+    set x_sum [expr {$x_sum + $pin_x}]
+    set y_sum [expr {$y_sum + $pin_y}]
+  }
+  set pin_x [expr {$x_sum / [llength $entries]}]
+  set pin_y [expr {$y_sum / [llength $entries]}]
+  set nearest NULL
+  set nearest_distance inf
+  foreach leaf [tree_leaf_buffers $root_net] {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
     }
   }
-  $iterm connect $target_net
-  puts [format "%s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$target_net getName] [expr {$nearest_distance / double($dbu)}]]
+  if {$nearest eq "NULL"} {
+    foreach entry $entries {
+      lassign $entry iterm net
+      $iterm connect $net
+    }
+    puts "$sram: clock pins on [$root_net getName], which has no tree"
+    continue
+  }
+  set parent_net [[$nearest findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $leaf_master "clkbuf_sram_$sram_leaf"]
+  set leaf_net [odb::dbNet_create $block "clknet_sram_$sram_leaf"]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $leaf_net
+  foreach entry $entries {
+    [lindex $entry 0] connect $leaf_net
+  }
+  # west of the pins, which lie on the SRAM's west edge; the detailed
+  # placement below legalizes it
+  $buffer setLocation [expr {int($pin_x) - [$leaf_master getWidth] - $dbu}] \
+    [expr {int($pin_y) - [$leaf_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s: %d clock pins on clkbuf_sram_%d, from %s, %.1f um from the nearest leaf buffer %s" $sram \
+    [llength $entries] $sram_leaf [$parent_net getName] [expr {$nearest_distance / double($dbu)}] [$nearest getName]]
+  incr sram_leaf
 }
 
 # Port budgets count from the mean arrival, which exists only now. The flow
