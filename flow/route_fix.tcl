@@ -1,4 +1,5 @@
-# Clears the detailed router's last markers. The signal nets that a marker
+# Clears the detailed router's last markers, after a repair on the routed
+# database's extraction. The signal nets that a marker
 # names, and those of every cell within a margin of it, lose their wires, get
 # new guides from an incremental global route, and are routed again with the
 # rest held. Rerouting only the named nets tends to rebuild the same marker,
@@ -124,25 +125,46 @@ proc teaberry_shift_abutting {report} {
       }
     }
   }
-  return [llength $moved]
+  return $moved
 }
 
+# Round 1 first repairs transition and hold on the routed database's own
+# extraction (flow/route_repair.tcl). Each round then moves abutting cells
+# under M1 markers, and routes again the nets that the repair or the moves
+# changed, with those around the markers. A round with nothing to route again
+# ends the stage.
 proc teaberry_route_fix {report route_args rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
-    if {[teaberry_shift_abutting $report] > 0} {
+    global_route -start_incremental
+    set nets [dict create]
+    if {$round == 1} {
+      foreach net [teaberry_route_repair] {
+        dict set nets [$net getName] $net
+      }
+    }
+    set moved [teaberry_shift_abutting $report]
+    if {$moved > 0} {
       check_placement -verbose
     }
-    lassign [teaberry_marker_nets $report $round] markers nets
-    puts "route_fix: round $round, $markers markers, [llength $nets] signal nets within $round um"
-    if {$markers == 0} {
+    foreach inst $moved {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    lassign [teaberry_marker_nets $report $round] markers marker_nets
+    foreach net $marker_nets {
+      dict set nets [$net getName] $net
+    }
+    puts "route_fix: round $round, $markers markers, [llength $marker_nets] signal nets within $round um of them,\
+      [llength $moved] cells moved, [dict size $nets] signal nets to route again"
+    if {[dict size $nets] == 0} {
+      global_route -end_incremental
       return
     }
-    if {[llength $nets] == 0} {
-      puts "route_fix: no signal net to route again"
-      return
-    }
-    global_route -start_incremental
-    foreach net $nets {
+    dict for {name net} $nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
@@ -153,6 +175,8 @@ proc teaberry_route_fix {report route_args rounds} {
   lassign [teaberry_marker_nets $report 0] markers nets
   puts "route_fix: $markers markers after $rounds rounds"
 }
+
+source [file join [file dirname [info script]] route_repair.tcl]
 
 if {[info exists ::all_args]} {
   set report [lindex $::all_args [expr {[lsearch -exact $::all_args -output_drc] + 1}]]

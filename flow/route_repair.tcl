@@ -1,0 +1,109 @@
+# Repair of the routed database on its own extraction, ahead of the route
+# fix's rerouting (flow/route_fix.tcl sources this file).
+#
+# The flow's repairs before detailed routing see estimated parasitics. Against
+# the extraction that sign-off also makes, the global-route estimate of run 08
+# was 7 to 12 ps optimistic on the fast corner's worst hold endpoints, and the
+# placement estimate left 60 pins over the transition limit (runs/09). Here the
+# routed nets are extracted with the flow's rules, each corner reads the
+# extraction (read on one corner only, the other corner keeps estimates), and
+# transition and hold are repaired. The nets of every cell that the repair adds,
+# removes, resizes or moves are returned, to be routed again.
+#
+# TEABERRY_ROUTE_SLEW_MARGIN  percent, for repair_design
+# TEABERRY_ROUTE_HOLD_MARGIN  ps, for repair_timing -hold
+
+# cell name -> location, master and the nets of its pins
+proc teaberry_cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set states [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] $nets]
+  }
+  return $states
+}
+
+proc teaberry_route_timing {label} {
+  puts "route_repair: $label"
+  foreach corner $::env(CORNERS) {
+    puts "route_repair: $label, $corner corner"
+    report_worst_slack -min -corner $corner -digits 2
+    report_worst_slack -max -corner $corner -digits 2
+  }
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+proc teaberry_route_repair {} {
+  foreach name {RCX_RULES CORNERS DONT_USE_CELLS TEABERRY_ROUTE_SLEW_MARGIN TEABERRY_ROUTE_HOLD_MARGIN} {
+    if {![info exists ::env($name)]} {
+      error "route_repair: $name is not set"
+    }
+  }
+  set block [ord::get_db_block]
+
+  # the extraction of the final report and of sign-off, read on each corner;
+  # nets that the repair changes are estimated from their placement
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(RESULTS_DIR) 5_2_route_repair.spef]
+  write_spef $spef
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  teaberry_route_timing "before repair"
+
+  set before [teaberry_cell_states]
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_design -slew_margin $::env(TEABERRY_ROUTE_SLEW_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(TEABERRY_ROUTE_HOLD_MARGIN) -verbose
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  teaberry_route_timing "after repair, changed nets estimated"
+
+  set nets [dict create]
+  set added 0
+  set changed 0
+  dict for {name state} [teaberry_cell_states] {
+    if {[dict exists $before $name]} {
+      set old [dict get $before $name]
+      dict unset before $name
+      if {$old eq $state} {
+        continue
+      }
+      incr changed
+      set names [concat [lindex $old 3] [lindex $state 3]]
+    } else {
+      incr added
+      set names [lindex $state 3]
+    }
+    foreach net_name $names {
+      if {$net_name ne ""} {
+        dict set nets $net_name 1
+      }
+    }
+  }
+  set removed [dict size $before]
+  dict for {name state} $before {
+    foreach net_name [lindex $state 3] {
+      if {$net_name ne ""} {
+        dict set nets $net_name 1
+      }
+    }
+  }
+  set signal_nets {}
+  foreach net_name [dict keys $nets] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend signal_nets $net
+    }
+  }
+  puts "route_repair: $added cells added, $removed removed, $changed resized or moved;\
+    [llength $signal_nets] signal nets to route again"
+  return $signal_nets
+}
