@@ -15,3 +15,9 @@ source [file join $constraints teaberry_common.sdc]
 # here and repair does not chase setup through its fanout tree.
 set_input_delay {*}$core_reference -max 0 [get_ports scan_en]
 set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
+
+# Repair splits nets of more than 40 loads into buffer trees by location. On
+# run 08's routed database, nets of 64 to 130 loads held the worst
+# transitions, and their global-route estimate was up to a third short of the
+# extraction (runs/09).
+set_max_fanout 40 [current_design]

@@ -64,7 +64,18 @@ export POST_CTS_TCL           = $(TEABERRY_FLOW)/cts_post.tcl
 export TEABERRY_FLOW_SDC      = $(TEABERRY_HOME)/constraints/teaberry_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 5
+# Transition margin for the repairs on estimated parasitics. Run 08's
+# global-route estimate of the pins that sign-off found over 0.32 ns was 6 to
+# 48% below the extraction (scripts/correlate.tcl, runs/09): most on nets of
+# high fanout, which the flow SDC now splits at 40 by location, and 17 to 43%
+# on 45 um nets from weak gates. 30% brings every one of them under repair.
+export SLEW_MARGIN            = 30
+
+# Hold margin for the repairs on estimated parasitics. Against the routed
+# database's extraction (sign-off's own), run 08's global-route estimate was
+# up to 11.3 ps optimistic on the fast corner's worst hold endpoints
+# (scripts/correlate.tcl, runs/09), so 5 ps left -3.8 ps at sign-off.
+export HOLD_SLACK_MARGIN      = 15
 
 # Routing. Run 07's detailed router reached one marker by its fifth
 # iteration and kept it to the 64th, so it stops at 20, and a scripted
@@ -73,3 +84,8 @@ export PRE_GLOBAL_ROUTE_TCL  = $(TEABERRY_FLOW)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TEABERRY_FLOW)/global_route_post.tcl
 export DETAILED_ROUTE_END_ITERATION = 20
 export POST_DETAIL_ROUTE_TCL = $(TEABERRY_FLOW)/route_fix.tcl
+
+# The route fix's first round repairs on the routed database's extraction,
+# which equals sign-off's, so its margins are small (flow/route_repair.tcl).
+export TEABERRY_ROUTE_SLEW_MARGIN = 5
+export TEABERRY_ROUTE_HOLD_MARGIN = 3
