@@ -34,5 +34,6 @@ step "clock report fails on a port register behind a deep branch" clock_report_b
 step "exponent adder copies apart" env EXP_ODB="$FINAL" openroad -no_init -exit scripts/check_exp_copies.tcl
 step "scan shift simulation through every chain" bash scripts/scan_shift_sim.sh "$FINAL"
 step "four-state reset simulation" bash scripts/reset_xsim.sh
+step "IR drop at every bump offset" make --no-print-directory ir_offsets
 
 steps_done
