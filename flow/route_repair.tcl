@@ -31,8 +31,7 @@ proc teaberry_route_timing {label} {
   puts "route_repair: $label"
   foreach corner $::env(CORNERS) {
     puts "route_repair: $label, $corner corner"
-    report_worst_slack -min -corner $corner -digits 2
-    report_worst_slack -max -corner $corner -digits 2
+    report_checks -path_delay min_max -corner $corner -group_path_count 1 -format end -digits 2
   }
   report_check_types -max_slew -max_capacitance -violators
 }
