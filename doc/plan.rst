@@ -350,6 +350,51 @@ beat while the port is ready. If the scaling units read on every row, the drain 
 The column check reports after the tile's last row has left, once the last row's values are in the column sums and
 the sums have been compared.
 
+Size
+----
+
+C is 4, and the block's size follows from it. The requirements estimate about 50,000 cells; the synthesized block has
+about twice that, and this section replaces that estimate as the planned size.
+
+C is set by the requirements' fixed figures, not by a cell count. The accumulators take two macros for each of the
+C + 1 columns, checksum column included, and with the two weight macros, two activation macros and the exponent
+macro that makes 2(C + 1) + 5 SRAMs: 15 only at C = 4 (13 at C = 3, 17 at C = 5). A weight tile of 8 x C int8
+mantissas fills one 256-bit word of the weight macro at C = 4, and a result row of C FP32 values is one 128-bit result
+beat. No other value of C keeps the 15 SRAMs.
+
+At C = 4 the flat synthesis of the frozen RTL gives 100,036 cells by sign-off's count (run 08); that of run 01 gave
+98,021, of which 16,313 were flip-flops. A synthesis that keeps module boundaries, and so optimizes less, splits its 113,959 cells by unit as
+follows (run 01).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - datapath: array, exponent path, five scaling units, accumulator wrappers
+     - 56,468
+   * - drain and checks
+     - 31,352
+   * - weight input: configuration, descriptors, weight FIFO, tile exponent store
+     - 12,408
+   * - activation input and checksum row generator
+     - 7,295
+   * - pass sequencer
+     - 2,479
+   * - fault report
+     - 1,855
+   * - result output
+     - 1,662
+   * - recompute
+     - 410
+   * - reset synchronizers
+     - 10
+
+No unit is padded, and no logic was added or removed to reach a size. The count is high because the speed-mapped
+arithmetic uses many small cells, the array carries weights along every diagonal, and the drain keeps five columns of
+FP32 values and their fixed-point forms in flight. The locked cell ceiling of 100,000 is twice the requirements'
+estimate, and sign-off allows 1.5 times the ceiling for synthesized cells.
+
 Memories
 --------
 
@@ -425,7 +470,9 @@ reset, through a reset synchronizer in the other domain.
      - 1
 
 Capture uses the functional clocks and is timed by ``func``. Scan is mux-D with SDFH cells, swapped in after floorplan
-and stitched by location after global placement by the project's odb scripts. Chains keep to one clock domain: 15
+and stitched by location after global placement by the project's odb scripts. The flow buffers the ports before the
+stitch, so the stitch puts a buffer of its own, at the port, between each chain's last flip-flop and its ``scan_out``
+port (flow/scan_stitch.tcl). Chains keep to one clock domain: 15
 chains hold the ``clk`` flip-flops and chain 15 the ``safety_clk`` ones, so no lockup latch is needed. The reset
 synchronizers' flip-flops have an asynchronous reset and no scan equivalent, and stay out of the chains. Clock gates are
 ICG cells behind ``clock_gate``, with the test enable on ``scan_en``: one for each column's scaling unit, the array, the
@@ -433,12 +480,15 @@ drain and the checksum row generator.
 
 The ``clk`` tree is built by the flow's tree builder from LVT BUFx12 buffers, with its wires estimated on M5 and routed
 on M5 to M7, whose resistance is less than half that of the lower layers. The SRAMs' 26 clock pins (the register files
-have a read and a write clock) are taken off their nets before the tree is built and joined afterwards to the nearest
-leaf buffer of the register tree on their own net, behind the column's clock gate for the accumulators. The tree
-builder would otherwise give them a shallow tree of their own, clocked well ahead of the registers that they exchange
-data with. The ``safety_clk`` tree serves the 45 flip-flops of the fault port's side in the north. Once the tree is
-built, the flow reads its constraints again so that the port budgets count from the tree's mean arrival, and repairs
-setup and hold at the slow and fast corners with 5 ps of hold margin.
+have a read and a write clock) are taken off their nets before the tree is built. The tree builder would otherwise
+give them a shallow tree of their own, clocked well ahead of the registers that they exchange data with. Afterwards
+each SRAM gets a leaf buffer of its own, of the tree's type, driven from the net that drives the register leaf buffer
+nearest its clock pins, on its own net and behind the column's clock gate for the accumulators (flow/cts_post.tcl). The
+SRAM thus sits at the registers' depth without loading their leaves: a clock pin of an SRAM loads 25 fF, and in run 08,
+where the pins were joined to the nearest register leaf, the two pins of an accumulator SRAM slowed that leaf to
+64.2 ps of transition at TT. The ``safety_clk`` tree serves the 45 flip-flops of the fault port's side in the north.
+Once the tree is built, the flow reads its constraints again so that the port budgets count from the tree's mean
+arrival, and repairs setup and hold at the slow and fast corners with 15 ps of hold margin (see Repair margins).
 
 Registers on port paths must lie within 5% of the period or 30 ps of their clock's mean arrival, whichever is larger
 (47 ps for ``clk``, 200 ps for ``safety_clk``), and clock pins see at most 60 ps of slew at the typical corner.
@@ -497,8 +547,28 @@ router takes 65% of the tracks off M2, 50% off M3 and 15% off M4 to M7 (flow/glo
 25% everywhere). These are set only for global routing, so that the placer's routability estimate is unchanged. The
 supply pins of the cells that the repair after global routing adds are connected before detailed routing
 (flow/global_route_post.tcl). Detailed routing stops after 20 iterations, and a scripted stage in the same session
-(flow/route_fix.tcl) takes the wire off every signal net that a remaining marker names and routes those nets again, in
-up to two rounds; `make route_fix` runs the same stage on a routed database.
+(flow/route_fix.tcl) closes the routed database in up to two rounds; `make route_fix` runs the same stage on a routed
+database. Its first round extracts the routed nets with the flow's rules, which give sign-off's parasitics exactly,
+reads the extraction on each corner, and repairs transition (5% margin) and hold (3 ps margin) on it
+(flow/route_repair.tcl). Each round then moves one cell of any abutting pair whose pins give an M1 marker on their common
+edge by a site, takes the wire off the nets of every cell that the repair or the move changed, of every net that a
+remaining marker names and of the cells around the markers, and routes those nets again. A round with nothing to route
+again ends the stage.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+The repairs before detailed routing work on estimated parasitics. scripts/correlate.tcl compares, for the worst setup
+and hold endpoints of a routed database, the slack under the global-route estimate (what the repair after global
+routing saw), under the flow's extraction and under sign-off's; scripts/slew_nets.tcl lists the nets whose transition
+comes near the limit. On run 08 the flow's extraction equalled sign-off's at every endpoint, and the global-route
+estimate was up to 11.3 ps optimistic on the fast corner's worst hold endpoints (5.0 ps seen by the repair, -3.8 ps at
+sign-off on the weight SRAM's write data) and 6 to 48% short of the extraction on the pins that broke the 0.32 ns
+transition limit. Those were the outputs of repair buffers with 64 to 130 loads, and 45 um nets from AOI21xp5 gates
+to the array's mantissa load registers. The flow therefore repairs hold with 15 ps of margin and transition with 30%
+(flow/config.mk), and its constraints split nets of more than 40 loads into buffer trees by location
+(constraints/teaberry_flow.sdc). The route fix's repair on the extraction is the last step, with small margins, since
+its parasitics are sign-off's.
 
 Power
 -----
