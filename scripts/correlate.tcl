@@ -23,17 +23,8 @@ foreach name {CORR_ODB CORR_LIBS CORR_SDC CORR_SIGNOFF_SPEF CORR_FLOW_SPEF CORR_
     error "correlate: $name is not set"
   }
 }
-suppress_message STA 1212
-foreach lib $::env(CORR_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(CORR_ODB)
-# sign-off writes its effective constraints in these units, and the figures
-# below are given in them
-set_cmd_units -time ns -capacitance fF -resistance kohm
-set ::clock_tree_built 1
-read_sdc $::env(CORR_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] routed_view.tcl]
+load_routed_view $::env(CORR_ODB) $::env(CORR_LIBS) $::env(CORR_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] .. flow layer_rc.tcl]
 

@@ -16,17 +16,8 @@ foreach name {SLEW_ODB SLEW_LIBS SLEW_SDC SLEW_SPEF SLEW_WATCH SLEW_OUT} {
     error "slew_nets: $name is not set"
   }
 }
-suppress_message STA 1212
-foreach lib $::env(SLEW_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(SLEW_ODB)
-# sign-off writes its effective constraints in these units, and the figures
-# below are given in them
-set_cmd_units -time ns -capacitance fF -resistance kohm
-set ::clock_tree_built 1
-read_sdc $::env(SLEW_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] routed_view.tcl]
+load_routed_view $::env(SLEW_ODB) $::env(SLEW_LIBS) $::env(SLEW_SDC)
 read_spef $::env(SLEW_SPEF)
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
