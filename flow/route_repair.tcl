@@ -13,6 +13,8 @@
 # TEABERRY_ROUTE_SLEW_MARGIN  percent, for repair_design
 # TEABERRY_ROUTE_HOLD_MARGIN  ps, for repair_timing -hold
 
+set ::teaberry_flow_dir [file dirname [file normalize [info script]]]
+
 # cell name -> location, master and the nets of its pins
 proc teaberry_cell_states {} {
   set states [dict create]
@@ -37,19 +39,23 @@ proc teaberry_route_timing {label} {
 }
 
 proc teaberry_route_repair {} {
-  foreach name {RCX_RULES CORNERS DONT_USE_CELLS TEABERRY_ROUTE_SLEW_MARGIN TEABERRY_ROUTE_HOLD_MARGIN} {
+  foreach name {RCX_RULES CORNERS DONT_USE_CELLS OPENROAD_EXE LOG_DIR TEABERRY_ROUTE_SLEW_MARGIN TEABERRY_ROUTE_HOLD_MARGIN} {
     if {![info exists ::env($name)]} {
       error "route_repair: $name is not set"
     }
   }
   set block [ord::get_db_block]
 
-  # the extraction of the final report and of sign-off, read on each corner;
-  # nets that the repair changes are estimated from their placement
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join $::env(RESULTS_DIR) 5_2_route_repair.spef]
-  write_spef $spef
+  # The extraction of the final report and of sign-off runs in a session of
+  # its own, because extract_parasitics rewrites the routed wires, and the
+  # detailed router then found 4,457 nets broken. It is read on each corner,
+  # and nets that the repair changes are estimated from their placement.
+  set ::env(ROUTE_EXTRACT_ODB) [file join $::env(RESULTS_DIR) 5_2_route_repair.odb]
+  set ::env(ROUTE_EXTRACT_SPEF) [file join $::env(RESULTS_DIR) 5_2_route_repair.spef]
+  write_db $::env(ROUTE_EXTRACT_ODB)
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash [file join $::teaberry_flow_dir route_extract.tcl] \
+    >& [file join $::env(LOG_DIR) 5_2_route_extract.log]
+  set spef $::env(ROUTE_EXTRACT_SPEF)
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
