@@ -31,17 +31,25 @@ picture:
 	  openroad -gui -no_splash -exit scripts/layout_picture.tcl
 	convert build/layout_full.png -resize 800x -colors 64 -strip runs/layout.png
 
-# Hand-off views of the routed block. Each corner's timing view is written in
-# a session of its own, because with both corners loaded the fast view takes
-# the slow clock-to-output delays.
+# Hand-off views of a routed database in VIEWS_DB, a results folder (the
+# frozen build's unless named, e.g. VIEWS_DB=build/eco/results/asap7/teaberry/eco).
+# Each corner's timing view is written in a session of its own, because with
+# both corners loaded the fast view takes the slow clock-to-output delays.
+# The model constraints leave the clock ports undriven (teaberry_model.sdc).
 FINAL_DIR := $(TEABERRY_BUILD)/results/asap7/teaberry/base
-views: finish
-	$(TEABERRY_ORFS) do-generate_abstract CORNERS=slow
-	$(TEABERRY_ORFS) do-generate_abstract CORNERS=fast
-	mkdir -p build/views
-	cp $(FINAL_DIR)/6_final.gds $(FINAL_DIR)/6_final.v $(FINAL_DIR)/6_final.spef $(FINAL_DIR)/teaberry.lef \
-	  $(FINAL_DIR)/teaberry_slow.lib $(FINAL_DIR)/teaberry_fast.lib build/views/
-	cp constraints/teaberry_common.sdc constraints/teaberry_func.sdc constraints/teaberry_shift.sdc build/views/
+VIEWS_DB        ?= $(FINAL_DIR)
+VIEWS_DIR       ?= build/views
+VIEWS_SDC       ?= constraints/teaberry_model.sdc
+VIEWS_SPEF_SLOW ?= $(VIEWS_DB)/6_final.spef
+VIEWS_SPEF_FAST ?= $(VIEWS_DB)/6_final.spef
+VIEWS_ORFS = $(TEABERRY_ORFS) RUN_SCRIPT=$(abspath scripts/write_views.tcl) \
+  VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(abspath $(VIEWS_SDC))
+
+views: $(VIEWS_DB)/6_final.odb
+	$(VIEWS_ORFS) CORNERS=slow VIEWS_SPEF=$(abspath $(VIEWS_SPEF_SLOW)) run RUN_LOG_NAME_STEM=views_slow
+	$(VIEWS_ORFS) CORNERS=fast VIEWS_SPEF=$(abspath $(VIEWS_SPEF_FAST)) run RUN_LOG_NAME_STEM=views_fast
+	cp $(VIEWS_DB)/6_final.gds $(VIEWS_DB)/6_final.v $(VIEWS_DB)/6_final.spef $(VIEWS_DIR)/
+	cp constraints/teaberry_common.sdc constraints/teaberry_func.sdc constraints/teaberry_shift.sdc $(VIEWS_DIR)/
 
 # ECO for the kit update after sign-off, on the signed-off routed database.
 # eco/kit_update.py writes the updated kit files, and the flow's final report
