@@ -89,3 +89,8 @@ export POST_DETAIL_ROUTE_TCL = $(TEABERRY_FLOW)/route_fix.tcl
 # which equals sign-off's, so its margins are small (flow/route_repair.tcl).
 export TEABERRY_ROUTE_SLEW_MARGIN = 5
 export TEABERRY_ROUTE_HOLD_MARGIN = 3
+
+# Delay cell for the hold endpoints that repair_timing leaves. In the first
+# clean run the clock tree's repair stopped at -16.3 ps on scan_in[12] into
+# its chain's first flip-flop (RSZ-0064) after 10,000 iterations.
+export TEABERRY_HOLD_CELL = HB4xp67_ASAP7_75t_L

@@ -38,8 +38,40 @@ proc teaberry_route_timing {label} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+# Hold endpoints that repair_timing leaves (RSZ-0064), such as a scan chain's
+# first flip-flop behind its scan_in port, get delay cells straight at the
+# pin, one at a time, until they meet the margin.
+proc teaberry_mend_hold {margin rounds} {
+  set block [ord::get_db_block]
+  set mended 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $margin] {
+      set pin [$path pin]
+      if {![$pin is_top_level_port]} {
+        lappend pins $pin
+      }
+    }
+    if {[llength $pins] == 0} {
+      break
+    }
+    foreach pin $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      lassign [$inst getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $::env(TEABERRY_HOLD_CELL) -load_pins [list [get_full_name $pin]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name "hold_mend_$mended" -net_name "hold_mend_net_$mended"
+      incr mended
+    }
+  }
+  puts "route_repair: $mended delay cells inserted at hold endpoints that repair_timing left"
+}
+
 proc teaberry_route_repair {} {
-  foreach name {RCX_RULES CORNERS DONT_USE_CELLS OPENROAD_EXE LOG_DIR TEABERRY_ROUTE_SLEW_MARGIN TEABERRY_ROUTE_HOLD_MARGIN} {
+  foreach name {RCX_RULES CORNERS DONT_USE_CELLS OPENROAD_EXE LOG_DIR TEABERRY_ROUTE_SLEW_MARGIN TEABERRY_ROUTE_HOLD_MARGIN
+                TEABERRY_HOLD_CELL} {
     if {![info exists ::env($name)]} {
       error "route_repair: $name is not set"
     }
@@ -66,6 +98,7 @@ proc teaberry_route_repair {} {
   set_dont_use $::env(DONT_USE_CELLS)
   repair_design -slew_margin $::env(TEABERRY_ROUTE_SLEW_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(TEABERRY_ROUTE_HOLD_MARGIN) -verbose
+  teaberry_mend_hold $::env(TEABERRY_ROUTE_HOLD_MARGIN) 4
   detailed_placement
   check_placement -verbose
   global_connect
