@@ -128,6 +128,79 @@ proc teaberry_shift_abutting {report} {
   return $moved
 }
 
+# pins that the router's log names as having no access point (DRT-1231)
+proc teaberry_pins_without_access {} {
+  set logs {}
+  foreach log [glob -nocomplain [file join $::env(LOG_DIR) 5_2_route*.log]] {
+    if {![string match *extract* $log]} {
+      lappend logs $log
+    }
+  }
+  set logs [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} $logs]
+  if {[llength $logs] == 0} {
+    return {}
+  }
+  set stream [open [lindex $logs end]]
+  set text [read $stream]
+  close $stream
+  set pins {}
+  foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    if {$pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# detailed_route, run again after DRT-1231, a pin without an access point on
+# a net that was not routed again: the nets of the pin's cell and of the
+# cells within 1 um of it lose their wires first
+proc teaberry_detailed_route {route_args} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message options]} {
+      return
+    }
+    set pins [teaberry_pins_without_access]
+    if {$attempt == 4 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
+      return -options $options $message
+    }
+    set boxes {}
+    foreach pin $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "route_fix: DRT-1231 names $pin, whose cell the block does not have"
+      }
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] \
+                          [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
+    }
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      foreach near $boxes {
+        lassign $near x0 y0 x1 y1
+        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "route_fix: DRT-1231 on [join $pins {, }]; [dict size $nets] nets routed again, attempt [expr {$attempt + 1}]"
+  }
+}
+
 # Round 1 first repairs transition and hold on the routed database's own
 # extraction (flow/route_repair.tcl). Each round then moves abutting cells
 # under M1 markers, and routes again the nets that the repair or the moves
@@ -170,7 +243,7 @@ proc teaberry_route_fix {report route_args rounds} {
       }
     }
     global_route -end_incremental
-    detailed_route {*}$route_args
+    teaberry_detailed_route $route_args
   }
   lassign [teaberry_marker_nets $report 0] markers nets
   puts "route_fix: $markers markers after $rounds rounds"

@@ -99,7 +99,20 @@ proc teaberry_route_repair {} {
   repair_design -slew_margin $::env(TEABERRY_ROUTE_SLEW_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(TEABERRY_ROUTE_HOLD_MARGIN) -verbose
   teaberry_mend_hold $::env(TEABERRY_ROUTE_HOLD_MARGIN) 4
+  # Only new and resized cells move. Cells moved under the routed wires of
+  # their neighbours left pins without an access point for the router.
+  set locked {}
+  dict for {name state} $before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq [lindex $state 2]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
   global_connect
   teaberry_route_timing "after repair, changed nets estimated"
