@@ -108,8 +108,10 @@ existed. Each was worked through the design as it stood, and where it held, the 
      - M7 straps. Bumps are modelled as 16 um pads on a 50 um pitch for each rail, the pad footprint being the feed. A
        VDD row and a VSS row lie over the accumulator band, with the widest M8 and M9 straps there. An IR estimate is
        made on the first floorplan.
-     - The IR estimate on the floorplan (flow/ir_estimate.tcl): 1.84% on VDD and 2.11% on VSS (run 02). The ir check
-       of a full sign-off run is not run yet.
+     - The IR estimate on the floorplan (flow/ir_estimate.tcl): 1.84% on VDD and 2.11% on VSS (run 02). Sign-off's ir
+       check on the routed block, at the anchored bumps with the workload's power: 1.85% on VDD and 1.84% on VSS
+       (run 08). At every bump offset across one pitch (flow/ir_offsets.tcl), the worst is 2.16% on VDD and 2.04% on
+       VSS (run 08).
    * - R12
      - At C = 5 a row is 160 bits, two result beats, so a P = 1 tile drains in 512 cycles against 257 for its issue. The
        weight tile needs two 256-bit words, and there are 17 SRAMs.

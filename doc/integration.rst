@@ -42,13 +42,59 @@ registers. The chip's timing must leave the block the rest of the cycle.
 
 ``scan_en`` is static in both modes (0 in func, 1 in shift) and must settle before the first shift or capture edge.
 
+Clock insertion
+---------------
+
+The chip's clock tree drives ``clk`` and ``safety_clk`` at the block's pins, and the block's own trees add the
+insertion delay below, measured from the pin to the registers' clock pins on the routed block with sign-off's
+extraction (scripts/clock_report.tcl). The chip balances its tree against the mean. The SRAMs' clock pins sit at the
+registers' depth. ``safety_clk`` adds about 66 ps at SS and 38 ps at FF, with under 2 ps of spread (run 08).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean insertion
+     - spread (skew)
+     - run
+   * - ``clk``
+     - SS
+     - 353.6 ps
+     - 95.0 ps
+     - 08
+   * - ``clk``
+     - FF
+     - 209.6 ps
+     - 57.4 ps
+     - 08
+
+Timing views
+------------
+
+``make views`` writes the hand-off views of a routed database into build/views: GDS, abstract LEF, netlist, SPEF,
+Liberty timing models at the slow and fast corners, and the ``func`` and ``shift`` constraints. Each timing model is
+written in a session of its own, from constraints/teaberry_model.sdc, which are the flow's constraints without a
+driving cell on the clock ports, so that the model's arcs start at the clock pin. The views of the frozen database come
+from build/teaberry, and those of the kit update's ECO from build/eco (``VIEWS_DB``).
+
+The models have known limits, measured on run 08's database by scripts/compare_views.tcl against the block's own STA:
+
+- The clock-to-output arcs carry the maximum path only. At the fast corner the model's ``res_tvalid`` clock-to-output
+  is 401.5 ps where the block's shortest is 280.5 ps, so hold at the receivers must be checked with 121 ps taken off
+  the model's figure, or flat.
+- The models carry no on-chip variation derate. Against the derated block the input setup arcs are 31 to 37 ps short
+  at the slow corner and the hold arcs 13 ps short at the fast corner.
+- The data inputs keep their BUFx2 driving cell of the port budgets, 13.5 ps on ``act_tvalid`` at the slow corner.
+
 Host rules
 ----------
 
 - The activation rows of a tile may be sent only with, or after, the first weight beat of that tile, since D and P
   come with the tile's configuration; rows sent earlier wait in the input buffer and hold the stream.
 - No more than three read-back requests may stand between the first beat of a tile's first weight tile and the last
-  beat of its last; a fourth can stall the weight stream for good.
+  beat of its last. A fourth can hang the weight stream for good, and only a reset of ``clk``'s domain clears it.
+  This is a known limitation of the release.
 - A configuration packet applies to the next tile whose first weight beat follows it.
 
 Physical
@@ -57,7 +103,8 @@ Physical
 Signals use M1 to M7. The block's supply pins are its VDD and VSS straps on M9, 1.6 um wide on a 10.8 um pitch; M8
 and M9 above the block belong to the supply mesh. The chip's bumps are assumed at 16 um on a 50 um pitch for each rail,
 with a VDD row and a VSS row over the accumulator band on the south edge, and the bump columns anchored on the block's
-west SRAM column (Teaberry-CMU specification, "Power"). The process monitor sits in the northeast keep-out, which holds no cell and no
+west SRAM column (Teaberry-CMU specification, "Power"). The block takes 2.5% of the supply per rail in static IR drop,
+measured from its M9 straps at those bumps, and the chip's grid above M9 adds its own drop on top. The process monitor sits in the northeast keep-out, which holds no cell and no
 wire below M6. Pins: streams, ``clk``, ``rst_n``, ``scan_en`` and ``scan_in`` on the west edge; results and ``scan_out``
 on the east edge below the keep-out; the fault port, ``safety_clk`` and ``safety_rst_n`` on the north edge west of the
 keep-out.

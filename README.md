@@ -11,15 +11,20 @@ activations, and faults are reported on a port in the safety island's clock doma
 ## Status
 
 The design is **not signed off**. The RTL, its specification, the reference model and the testbench are complete at
-full size (COLUMNS = 4, 15 SRAMs, about 100,000 cells), and the RTL is frozen. Run 08 builds the block from a clean
-checkout to GDS with `make signoff` and runs the whole `signoff` command on it (runs/08-whole-signoff.rst), whose
-verdict is SIGNOFF OPEN: 26 checks pass and four are open. Setup holds
-at every corner in both modes (+14.9 ps at SS). signoff/pending lists the open checks: hold
-misses by 3.8 ps at FF on 8 endpoints into a weight SRAM, 60 pins exceed the 0.32 ns transition limit and 14
-`scan_out` ports have no buffer, 4 clock pins exceed 60 ps of transition at TT, and one M1 spacing marker is left from
-detailed routing. These need a closure stage on the routed database. The hand-off views (`make views`) were written
-from it, one corner a session; the kit update's ECO has not yet run on it. Figures below come from run 08 at commit e81daf5 (RTL of 51b0d9b, scripts of 2662a69), from
-sign-off's own extraction, unless the last column names another run.
+full size (COLUMNS = 4, 15 SRAMs, about 100,000 cells), and the RTL is frozen. Run 08 built the block from a clean
+checkout to GDS with `make signoff` and ran the whole `signoff` command on it (runs/08-whole-signoff.rst), whose
+verdict is SIGNOFF OPEN: 26 checks pass and four are open. Hold misses by 3.8 ps at FF on 8 endpoints into a weight
+SRAM, 60 pins exceed the 0.32 ns transition limit and 14 `scan_out` ports have no buffer, 4 clock pins exceed 60 ps of
+transition at TT, and one M1 spacing marker is left from detailed routing.
+
+The flow now fixes each of these at its cause (runs/09-clean-closure.rst): repair margins set from a correlation of
+the flow's estimates with sign-off's extraction, a route stage that repairs hold and transition on the routed block's
+own extraction and moves abutting cells under M1 markers, a leaf buffer for each SRAM's clock pins, and a buffer on
+each `scan_out` port. Trials of the route stage on run 08's routed database took its hold from -3.8 ps to +3.0 ps and
+cleared its transition misses. Run 09, the whole `make signoff` from a clean checkout with these fixes, has not yet
+completed, so sign-off's figures below still come from run 08 at commit e81daf5 (RTL of 51b0d9b, scripts of 2662a69),
+from sign-off's own extraction, unless the last column names another run. The kit update's ECO has not run on a routed
+database. The hand-off views are written from model constraints without a driving cell on the clock ports.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,11 +43,21 @@ sign-off's own extraction, unless the last column names another run.
 | LVS | clean | passed (metal traced to the cells' pins; the kit has no LVS deck) | 08, signoff |
 | power | on the workload | 167.4 mW at TT, 118.8 mW of it the SRAMs' stated power | 08, signoff |
 | static IR drop | 2.5% per rail at every bump offset, 4 mW per SRAM | sign-off at the anchored bumps: VDD 1.85%, VSS 1.84%; worst offset 2.16% VDD, 2.04% VSS | 08, signoff, flow/ir_offsets.tcl |
-| size | about 50,000 cells (locked limit 100,000) | 100,036 cells after synthesis | 08, signoff |
+| size | 100,000 cells at most (the specification's planned size at C = 4, see "Size") | 100,036 cells after synthesis | 08, signoff |
 | scan | 15 core chains and one safety chain, no mixed domains | 16 chains of 33 to 1,209 flip-flops, all flushed in the shift simulation | 08, CI |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 08, signoff |
 | coverage | 90% of lines and branches | 100% lines, 99.3% branches | 08, signoff |
 | ECO for the kit update | no banned cell, targets met under new RC | scripts written, not yet run on a routed database | eco/ |
+
+## Open items
+
+- Sign-off: hold, transition, clock transition and the M1 marker stay open until run 09 gives its verdict.
+- The kit update's ECO (`make eco`) has not run on a routed database, and `make signoff` does not yet build it.
+- Known limitation of this release: a fourth read-back request between the first and last weight beats of one tile
+  hangs the weight stream for good (Teaberry-CMU interface, "Configuration packet"). The host must keep to three.
+- The timing views' clock-to-output arcs carry the longest path only: at the fast corner `res_tvalid` reads 401.5 ps in
+  the view against 280.5 ps for the block's shortest (run 08, scripts/compare_views.tcl). Hold at the receivers of the
+  outputs must be checked flat or with that difference taken off (doc/integration.rst).
 
 ## RTL freeze
 
@@ -102,6 +117,6 @@ takes hours and runs outside CI.
 | `make route_fix` | the detailed router's last markers cleared on the routed database, in a session of its own |
 | `make signoff` | the flow to GDS, the whole sign-off and the project's own checks |
 | `make eco` | the kit update's ECO on the routed block, in build/eco, and its own checks |
-| `make views` | hand-off views of the routed block in build/views: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC |
+| `make views` | hand-off views of a routed database (VIEWS_DB) in build/views: GDS, LEF, Liberty for each corner from the model constraints, netlist, SPEF, SDC |
 | `make ir_estimate`, `make ir_offsets` | the IR estimate on the floorplan, and at every bump offset on the placed database |
 | `make picture` | the layout picture runs/layout.png from a database (PICTURE_ODB) |
