@@ -48,7 +48,7 @@ Clock insertion
 The chip's clock tree drives ``clk`` and ``safety_clk`` at the block's pins, and the block's own trees add the
 insertion delay below, measured from the pin to the registers' clock pins on the routed block with sign-off's
 extraction (scripts/clock_report.tcl). The chip balances its tree against the mean. The SRAMs' clock pins sit at the
-registers' depth. ``safety_clk`` adds about 66 ps at SS and 38 ps at FF, with under 2 ps of spread (run 08).
+registers' depth. ``safety_clk`` adds 67.4 ps at SS and 39.2 ps at FF, with about 2 ps of spread (run 09).
 
 .. list-table::
    :header-rows: 1
@@ -60,14 +60,14 @@ registers' depth. ``safety_clk`` adds about 66 ps at SS and 38 ps at FF, with un
      - run
    * - ``clk``
      - SS
-     - 353.6 ps
-     - 95.0 ps
-     - 08
+     - 355.8 ps
+     - 78.8 ps
+     - 09
    * - ``clk``
      - FF
-     - 209.6 ps
-     - 57.4 ps
-     - 08
+     - 210.8 ps
+     - 50.9 ps
+     - 09
 
 Timing views
 ------------

@@ -4,7 +4,7 @@ Runs
 Each run that decided something has a record beside this table. Slack is at the slow corner (SS, 0.63 V, 100 C) with
 placement parasitics, 5% derates and 28 ps of setup uncertainty, on the flow's constraints (``scan_en`` free) unless
 the record says otherwise. Hold, overflow at global routing and DRC come with the clock tree and routing, which run 07
-is the first to reach. Run 08's figures come from sign-off's extracted parasitics.
+is the first to reach. The figures of runs 08 and 09 come from sign-off's extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +90,12 @@ is the first to reach. Run 08's figures come from sign-off's extracted parasitic
      - 0
      - 1 (router, M1 spacing); deck 0
      - 13,867
+   * - 09 closure at the causes, clean sign-off run
+     - 51b0d9b (flow and scripts cf76dba)
+     - GDS and the whole sign-off run, SIGNOFF PASS (SS, TT and FF from sign-off's extraction)
+     - func +30.3 (SS)
+     - 0
+     - func and shift +20.9 (SS), +0.8 (FF)
+     - 0
+     - 0 (router); deck 0
+     - 14,543

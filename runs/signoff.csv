@@ -3,17 +3,17 @@ teaberry,bench_multipass_pass_cycles,65
 teaberry,bench_pass_cycles,257
 teaberry,bench_short_pass_cycles,16
 teaberry,bench_small_tile_cycles,31
-teaberry,cell_area_um2,13866.8
+teaberry,cell_area_um2,14542.5
 teaberry,core_area_um2,38806.6
 teaberry,die_area_um2,40564.6
 teaberry,die_aspect,1.50526
 teaberry,excepted_endpoints,164
 teaberry,exceptions,8
-teaberry,hold_slack_ns,-0.003767
+teaberry,hold_slack_ns,0.000778
 teaberry,max_delays_ns,0.943
 teaberry,period_ns,0.943
-teaberry,power_mw,167.426
-teaberry,setup_slack_ns,0.014896
+teaberry,power_mw,167.708
+teaberry,setup_slack_ns,0.030282
 teaberry,synth_cells,100036
 teaberry,timed_endpoints,77594
-teaberry,wire_length_um,509056
+teaberry,wire_length_um,518898

@@ -6,58 +6,57 @@ tiles, FP32 partial tiles accumulate in ten two-port SRAMs, and every output row
 checksum column and a checksum activation row before it leaves. A row that fails is recomputed from the retained
 activations, and faults are reported on a port in the safety island's clock domain.
 
-![run 08, the routed and filled block](runs/layout.png)
+![run 09, the routed and filled block](runs/layout.png)
 
 ## Status
 
-The design is **not signed off**. The RTL, its specification, the reference model and the testbench are complete at
-full size (COLUMNS = 4, 15 SRAMs, about 100,000 cells), and the RTL is frozen. Run 08 built the block from a clean
-checkout to GDS with `make signoff` and ran the whole `signoff` command on it (runs/08-whole-signoff.rst), whose
-verdict is SIGNOFF OPEN: 26 checks pass and four are open. Hold misses by 3.8 ps at FF on 8 endpoints into a weight
-SRAM, 60 pins exceed the 0.32 ns transition limit and 14 `scan_out` ports have no buffer, 4 clock pins exceed 60 ps of
-transition at TT, and one M1 spacing marker is left from detailed routing.
-
-The flow now fixes each of these at its cause (runs/09-clean-closure.rst): repair margins set from a correlation of
-the flow's estimates with sign-off's extraction, a route stage that repairs hold and transition on the routed block's
-own extraction and moves abutting cells under M1 markers, a leaf buffer for each SRAM's clock pins, and a buffer on
-each `scan_out` port. Trials of the route stage on run 08's routed database took its hold from -3.8 ps to +3.0 ps and
-cleared its transition misses. Run 09, the whole `make signoff` from a clean checkout with these fixes, has not yet
-completed, so sign-off's figures below still come from run 08 at commit e81daf5 (RTL of 51b0d9b, scripts of 2662a69),
-from sign-off's own extraction, unless the last column names another run. The kit update's ECO has not run on a routed
-database. The hand-off views are written from model constraints without a driving cell on the clock ports.
+The frozen design is **signed off**: run 09, `make signoff` on a clean checkout of commit cf76dba (RTL of 51b0d9b),
+gives SIGNOFF PASS for signoff/teaberry.toml with 29 checks passed, and the project's own checks pass on its routed
+database (runs/09-clean-closure.rst). Run 08 had left hold, transition, clock transition and one router marker open;
+each was fixed at its cause in the flow (repair margins set from a correlation of the flow's estimates with sign-off's
+extraction, a route stage that repairs on the routed block's own extraction, a leaf buffer for each SRAM's clock pins,
+and a buffer on each `scan_out` port). The kit update's ECO is still open: it has not run on the signed-off database,
+and `make signoff` does not yet build it. Figures below come from run 09 and sign-off's own extraction unless the last
+column names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.06 GHz (943 ps) at SS, 0.63 V, 100 C | func WNS +14.9 ps, TNS 0; TT +132.2 ps, FF +189.9 ps | 08, signoff |
-| hold | no miss at SS, TT or FF | +8.3 ps SS, +4.3 ps TT, -3.8 ps FF (8 endpoints, open) | 08, signoff |
-| safety clock | 250 MHz, asynchronous | +1.76 ns at SS | 08, signoff |
-| scan shift mode | no miss | setup met; hold as func | 08, signoff |
-| clock tree | port registers within 47 ps of the mean arrival | clk skew 95.0 ps (SS), 57.4 ps (FF), mean 353.6 ps (SS); worst port group `wgt_*` +40.4 ps | 08, scripts/clock_report.tcl |
+| core clock | 1.06 GHz (943 ps) at SS, 0.63 V, 100 C | func WNS +30.3 ps, TNS 0; TT +157.0 ps, FF +222.6 ps | 09, signoff |
+| hold | no miss at SS, TT or FF | +20.9 ps SS, +7.9 ps TT, +0.8 ps FF, in func and shift | 09, signoff |
+| safety clock | 250 MHz, asynchronous | setup met; worst of every group +627 ps at SS | 09, signoff |
+| scan shift mode | no miss | setup +627 ps (SS); hold as func | 09, signoff |
+| transition | 0.32 ns on data pins, 60 ps on clock pins at TT | worst 0.274 ns (SS); clock 34.5 ps | 09, signoff |
+| clock tree | port registers within 47 ps of the mean arrival | clk skew 78.8 ps (SS), 50.9 ps (FF), mean 355.8 ps (SS); worst port group `wgt_*` +22.2 ps | 09, scripts/clock_report.tcl |
 | throughput | a 256-row pass in 257 cycles | 257.0 cycles (`FIGURE pass_cycles`) | bench `workload` |
 | latency | accumulator read to result port at most 14 cycles | 12 to 14, asserted in every bench run | bench |
-| SLVT share | at most 25% of cells | 12.13% of 104,403 cells | 08, scripts/check_vt.tcl |
-| outline | rectangle 1.5:1, utilization 53% | die 247.10 x 164.16 um (1.505:1), core 242.78 x 159.84 um, 53.36% placed, 55.6% routed | 08 |
-| keep-out | northeast, a quarter of the width by a fifth of the height, no cells, no routing below M6 | 0 cells, M1 to M5 blocked; 0 routed shapes below M6 | 08, scripts/check_floorplan.tcl |
-| pin edges | streams west, results east, safety port north west of the keep-out | 417 of 417 ports | 08 |
-| routing | signals on M1 to M7, no overflow, no DRC marker | global routing: no overflow; 509,056 um; 1 router marker (M1 spacing, open); DRC deck 0 | 08, signoff |
-| LVS | clean | passed (metal traced to the cells' pins; the kit has no LVS deck) | 08, signoff |
-| power | on the workload | 167.4 mW at TT, 118.8 mW of it the SRAMs' stated power | 08, signoff |
-| static IR drop | 2.5% per rail at every bump offset, 4 mW per SRAM | sign-off at the anchored bumps: VDD 1.85%, VSS 1.84%; worst offset 2.16% VDD, 2.04% VSS | 08, signoff, flow/ir_offsets.tcl |
-| size | 100,000 cells at most (the specification's planned size at C = 4, see "Size") | 100,036 cells after synthesis | 08, signoff |
-| scan | 15 core chains and one safety chain, no mixed domains | 16 chains of 33 to 1,209 flip-flops, all flushed in the shift simulation | 08, CI |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 08, signoff |
-| coverage | 90% of lines and branches | 100% lines, 99.3% branches | 08, signoff |
+| SLVT share | at most 25% of cells | 11.41% of 111,492 cells | 09, scripts/check_vt.tcl |
+| outline | rectangle 1.5:1, utilization 53%, die 40,300 to 40,900 um2 | die 247.10 x 164.16 um (40,565 um2, 1.505:1), core 242.78 x 159.84 um, 53.45% placed, 57.3% routed | 09 |
+| keep-out | northeast, a quarter of the width by a fifth of the height, no cells, no routing below M6 | 0 cells, M1 to M5 blocked; 0 routed shapes below M6 | 09, scripts/check_floorplan.tcl |
+| pin edges | streams west, results east, safety port north west of the keep-out | 417 of 417 ports | 09 |
+| routing | signals on M1 to M7, no overflow, no DRC marker | global routing: no overflow; 518,898 um; 0 router markers; DRC deck 0 | 09, signoff |
+| LVS | clean | passed (metal traced to the cells' pins; the kit has no LVS deck) | 09, signoff |
+| power | on the workload | 167.7 mW at TT, 118.8 mW of it the SRAMs' stated power | 09, signoff |
+| static IR drop | 2.5% per rail at every bump offset, 4 mW per SRAM | sign-off at the anchored bumps: VDD 1.85%, VSS 1.84%; worst offset IROFFSET | 09, signoff, flow/ir_offsets.tcl |
+| size | 100,000 cells at most (the specification's planned size at C = 4, see "Size") | 100,036 cells after synthesis | 09, signoff |
+| scan | 15 core chains and one safety chain, no mixed domains | 16 chains of 33 to 1,209 flip-flops, all flushed in the shift simulation | 09 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 09, signoff |
+| coverage | 90% of lines and branches | 100% lines, 99.3% branches | 09, signoff |
 | ECO for the kit update | no banned cell, targets met under new RC | scripts written, not yet run on a routed database | eco/ |
 
 ## Open items
 
-- Sign-off: hold, transition, clock transition and the M1 marker stay open until run 09 gives its verdict.
-- The kit update's ECO (`make eco`) has not run on a routed database, and `make signoff` does not yet build it.
+- The kit update's ECO (`make eco`) has not run on the signed-off database, and `make signoff` does not yet build it
+  or sign it off (signoff/pending, `eco_kit_update`).
 - Known limitation of this release: a fourth read-back request between the first and last weight beats of one tile
   hangs the weight stream for good (Teaberry-CMU interface, "Configuration packet"). The host must keep to three.
 - The timing views' clock-to-output arcs carry the longest path only: at the fast corner `res_tvalid` reads 401.5 ps in
-  the view against 280.5 ps for the block's shortest (run 08, scripts/compare_views.tcl). Hold at the receivers of the
-  outputs must be checked flat or with that difference taken off (doc/integration.rst).
+  the view against 280.5 ps for the block's shortest (run 08's database, scripts/compare_views.tcl). Hold at the
+  receivers of the outputs must be checked flat or with that difference taken off (doc/integration.rst). The views of
+  run 09's database have not been written.
+- The route stage's cell move for abutting pairs under M1 markers, its delay cells at hold endpoints and its retry after
+  a pin without an access point did not run in run 09, which needed none of them; the move has not yet cleared a marker
+  on this block.
+- Hold at FF is +0.8 ps, on the first flip-flop of a scan chain behind its `scan_in` port.
 
 ## RTL freeze
 
@@ -102,19 +101,20 @@ the floorplan and scan checks (scripts/check_floorplan.tcl), the scan shift simu
 with its bad-input copy. The design is one level, so flat timing across a hierarchy does not apply. CI places the
 block without the timing- and routability-driven modes (which alone took 33 minutes), because its checks read
 structure and location only; timing is judged on `make signoff`'s placement. The sequence took 14.6 minutes through
-`bash .ci/run` with an empty HOME on a clean checkout of c499aa5.
+`bash .ci/run` with an empty HOME on a clean checkout of c499aa5, and 14.5 minutes on one of c464e40 while a flow run
+shared the machine.
 
 `make signoff` builds the block from synthesis to GDS in build/teaberry and then runs scripts/signoff.sh: the whole
 `signoff` run, recorded in runs/signoff.csv, and the project's own checks on the routed database (floorplan, keep-out
-and scan targets, SLVT share, clock skew and port registers, exponent adder copies, scan shift, four-state reset). It
-takes hours and runs outside CI.
+and scan targets, SLVT share, clock skew and port registers, exponent adder copies, scan shift, four-state reset, IR
+drop at every bump offset). It takes about three hours on 14 threads and runs outside CI.
 
 | target | what it does |
 |---|---|
 | `make cases` | regenerates tests/cases from the model |
 | `make bench` | the top-level testbench through `signoff` |
 | `make synth`, `floorplan`, `gpl`, `place`, `cts`, `grt`, `route`, `finish` | the flow up to each stage, in build/teaberry |
-| `make route_fix` | the detailed router's last markers cleared on the routed database, in a session of its own |
+| `make route_fix` | the route stage's repair on the extraction and marker clearing, on the routed database in a session of its own |
 | `make signoff` | the flow to GDS, the whole sign-off and the project's own checks |
 | `make eco` | the kit update's ECO on the routed block, in build/eco, and its own checks |
 | `make views` | hand-off views of a routed database (VIEWS_DB) in build/views: GDS, LEF, Liberty for each corner from the model constraints, netlist, SPEF, SDC |
