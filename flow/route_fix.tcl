@@ -39,7 +39,20 @@ proc teaberry_marker_nets {report margin} {
     error "route_fix: $markers markers but [llength $boxes] boxes in $report"
   }
 
-  foreach inst [$block getInsts] {
+  set nets [dict merge $nets [teaberry_nets_in $boxes]]
+  set signal_nets {}
+  dict for {name net} $nets {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend signal_nets $net
+    }
+  }
+  return [list $markers $signal_nets]
+}
+
+# signal nets of the cells that overlap any of the boxes (dbu)
+proc teaberry_nets_in {boxes} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
     set bbox [$inst getBBox]
     foreach box $boxes {
       lassign $box x0 y0 x1 y1
@@ -48,20 +61,13 @@ proc teaberry_marker_nets {report margin} {
       }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL"} {
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
           dict set nets [$net getName] $net
         }
       }
     }
   }
-
-  set signal_nets {}
-  dict for {name net} $nets {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      lappend signal_nets $net
-    }
-  }
-  return [list $markers $signal_nets]
+  return $nets
 }
 
 # An M1 marker on the edge between two abutting cells comes from their pin
@@ -176,22 +182,7 @@ proc teaberry_detailed_route {route_args} {
       lappend boxes [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] \
                           [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
     }
-    set nets [dict create]
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      foreach near $boxes {
-        lassign $near x0 y0 x1 y1
-        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
-          continue
-        }
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets [$net getName] $net
-          }
-        }
-      }
-    }
+    set nets [teaberry_nets_in $boxes]
     dict for {name net} $nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
