@@ -186,6 +186,9 @@ The whole `signoff` run (scripts/signoff.sh, with --record, which rewrote runs/s
    * - IR at the anchored bumps, VDD / VSS
      - 1.85% / 1.84%
      - 1.85% / 1.84%
+   * - IR at the worst bump offset, VDD / VSS
+     - 2.16% / 2.04%
+     - 2.17% / 2.05%
    * - power on the workload, TT
      - 167.4 mW
      - 167.7 mW (SRAMs 118.8, clock 17.4, leakage 2.1)
@@ -205,7 +208,8 @@ The project's own checks on the routed database all pass (runs/09/own_checks.txt
 floorplan, keep-out (0 cells, no wire below M6 in it), pin edges, 481,364 of 481,364 supply pins connected, 16 scan
 chains of 33 to 1,209 flip-flops, SLVT 11.41% of 111,492 cells, the clock report (mean insertion 355.8 ps at SS and
 210.8 ps at FF, worst port group ``wgt_*`` at +22.2 ps against 47.15 ps) and its bad-input case, the exponent adder
-copies apart, the scan shift simulation through all 16 chains, and the four-state reset simulation. IROWN
+copies apart, the scan shift simulation through all 16 chains, and the four-state reset simulation. At every bump offset (flow/ir_offsets.tcl, runs/09/ir_offsets.txt) the worst drop is 2.17% on
+VDD and 2.05% on VSS.
 
 Not done in this run
 --------------------

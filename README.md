@@ -36,7 +36,7 @@ column names another run.
 | routing | signals on M1 to M7, no overflow, no DRC marker | global routing: no overflow; 518,898 um; 0 router markers; DRC deck 0 | 09, signoff |
 | LVS | clean | passed (metal traced to the cells' pins; the kit has no LVS deck) | 09, signoff |
 | power | on the workload | 167.7 mW at TT, 118.8 mW of it the SRAMs' stated power | 09, signoff |
-| static IR drop | 2.5% per rail at every bump offset, 4 mW per SRAM | sign-off at the anchored bumps: VDD 1.85%, VSS 1.84%; worst offset IROFFSET | 09, signoff, flow/ir_offsets.tcl |
+| static IR drop | 2.5% per rail at every bump offset, 4 mW per SRAM | sign-off at the anchored bumps: VDD 1.85%, VSS 1.84%; worst offset VDD 2.17%, VSS 2.05% | 09, signoff, flow/ir_offsets.tcl |
 | size | 100,000 cells at most (the specification's planned size at C = 4, see "Size") | 100,036 cells after synthesis | 09, signoff |
 | scan | 15 core chains and one safety chain, no mixed domains | 16 chains of 33 to 1,209 flip-flops, all flushed in the shift simulation | 09 |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 09, signoff |
