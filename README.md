@@ -57,6 +57,8 @@ column names another run.
   a pin without an access point did not run in run 09, which needed none of them; the move has not yet cleared a marker
   on this block.
 - Hold at FF is +0.8 ps, on the first flip-flop of a scan chain behind its `scan_in` port.
+- The flow here differs from cf76dba by one refactor of flow/route_fix.tcl (dc97a21), which gives the same nets on run
+  08's marker report but has not been through a full run.
 
 ## RTL freeze
 
