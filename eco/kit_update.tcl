@@ -89,8 +89,26 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Every net is routed again, because a third of the cells changed. The old
-# wires would only block the router.
+# Every net is routed again, because a third of the cells changed and most
+# signal nets touch one of them (counted here). The old wires would only block
+# the router.
+set touched 0
+set signal 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    incr signal
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {![dict exists $frozen_masters $name]
+            || [dict get $frozen_masters $name] ne [[$iterm getInst] getMaster]} {
+            incr touched
+            break
+        }
+    }
+}
+puts "kit_update: $touched of $signal signal nets touch a new or replaced cell"
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -130,9 +148,13 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
 check_placement -verbose
 
 # The kit has no antenna rules, so there is nothing to repair after routing.
+# The route is run again after DRT-1231 (flow/route_fix.tcl), whose pins it
+# finds in this stage's log.
+source $::env(POST_DETAIL_ROUTE_TCL)
+set ::teaberry_route_logs 6_0_kit_update*.log
 set all_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-log_cmd detailed_route {*}$all_args
+teaberry_detailed_route $all_args
 source $::env(POST_DETAIL_ROUTE_TCL)
 check_antennas
 if {![design_is_routed]} {

@@ -134,10 +134,12 @@ proc teaberry_shift_abutting {report} {
   return $moved
 }
 
-# pins that the router's log names as having no access point (DRT-1231)
+# pins that the router's log names as having no access point (DRT-1231);
+# the route stage's logs unless a stage names its own (the ECO's)
 proc teaberry_pins_without_access {} {
+  set pattern [expr {[info exists ::teaberry_route_logs] ? $::teaberry_route_logs : "5_2_route*.log"}]
   set logs {}
-  foreach log [glob -nocomplain [file join $::env(LOG_DIR) 5_2_route*.log]] {
+  foreach log [glob -nocomplain [file join $::env(LOG_DIR) $pattern]] {
     if {![string match *extract* $log]} {
       lappend logs $log
     }
