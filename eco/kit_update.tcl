@@ -167,11 +167,13 @@ log_cmd filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# The flow's final report and GDS stream start from these. They are written
+# ahead of the extraction, which rewrites the routed wires in the router's
+# session (flow/route_repair.tcl).
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
 # routed ECO layout under the raised capacitance
 log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_slack "ECO layout, raised capacitance"
 report_cell_usage
-
-# The flow's final report and GDS stream start from these.
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
