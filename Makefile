@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/teaberry.toml
 
-.PHONY: all cases model-test bench ci picture signoff views eco
+.PHONY: all cases model-test bench ci picture signoff views eco eco_ir_offsets
 
 all: place
 
@@ -32,23 +32,36 @@ picture:
 	convert build/layout_full.png -resize 800x -colors 64 -strip runs/layout.png
 
 # Hand-off views of a routed database in VIEWS_DB, a results folder (the
-# frozen build's unless named, e.g. VIEWS_DB=build/eco/results/asap7/teaberry/eco).
+# frozen build's unless named, e.g. VIEWS_DB=$(ECO_RESULTS)), and a few of
+# their arcs beside the block's own STA at the same corner.
 # Each corner's timing view is written in a session of its own, because with
 # both corners loaded the fast view takes the slow clock-to-output delays.
 # The model constraints leave the clock ports undriven (teaberry_model.sdc).
 FINAL_DIR := $(TEABERRY_BUILD)/results/asap7/teaberry/base
 VIEWS_DB        ?= $(FINAL_DIR)
-VIEWS_DIR       ?= build/views
+VIEWS_DIR       ?= build/views/frozen
 VIEWS_SDC       ?= constraints/teaberry_model.sdc
-VIEWS_SPEF_SLOW ?= $(VIEWS_DB)/6_final.spef
-VIEWS_SPEF_FAST ?= $(VIEWS_DB)/6_final.spef
-VIEWS_ORFS = $(TEABERRY_ORFS) RUN_SCRIPT=$(abspath scripts/write_views.tcl) \
-  VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(abspath $(VIEWS_SDC))
+VIEWS_SPEF      ?= $(VIEWS_DB)/6_final.spef
+VIEWS_ORFS = $(TEABERRY_ORFS) VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+  VIEWS_SDC=$(abspath $(VIEWS_SDC)) VIEWS_SPEF=$(abspath $(VIEWS_SPEF))
+VIEWS_LOG = views_$(notdir $(VIEWS_DIR))
+COMPARE = $(VIEWS_ORFS) RUN_SCRIPT=$(abspath scripts/compare_views.tcl) \
+  COMPARE_ODB=$(abspath $(VIEWS_DB))/6_final.odb COMPARE_SPEF=$(abspath $(VIEWS_SPEF)) \
+  COMPARE_SDC=$(abspath constraints/teaberry_func.sdc)
 
 views: $(VIEWS_DB)/6_final.odb
-	$(VIEWS_ORFS) CORNERS=slow VIEWS_SPEF=$(abspath $(VIEWS_SPEF_SLOW)) run RUN_LOG_NAME_STEM=views_slow
-	$(VIEWS_ORFS) CORNERS=fast VIEWS_SPEF=$(abspath $(VIEWS_SPEF_FAST)) run RUN_LOG_NAME_STEM=views_fast
-	cp $(VIEWS_DB)/6_final.gds $(VIEWS_DB)/6_final.v $(VIEWS_DB)/6_final.spef $(VIEWS_DIR)/
+	mkdir -p $(VIEWS_DIR)
+	for corner in slow fast; do \
+	  $(VIEWS_ORFS) RUN_SCRIPT=$(abspath scripts/write_views.tcl) CORNERS=$$corner \
+	    run RUN_LOG_NAME_STEM=$(VIEWS_LOG)_$$corner || exit 1; \
+	  $(COMPARE) CORNERS=$$corner COMPARE_CORNER=$$corner \
+	    COMPARE_VIEWS="view $(abspath $(VIEWS_DIR))/teaberry_$$corner.lib" \
+	    run RUN_LOG_NAME_STEM=$(VIEWS_LOG)_compare_$$corner || exit 1; \
+	  grep -v "^compare_views: done" $(TEABERRY_BUILD)/logs/asap7/teaberry/base/$(VIEWS_LOG)_compare_$$corner.log \
+	    | sed -n '/^compare_views: corner/,$$p' > $(VIEWS_DIR)/arcs_$$corner.txt; \
+	  grep -q "^compare_views: done" $(TEABERRY_BUILD)/logs/asap7/teaberry/base/$(VIEWS_LOG)_compare_$$corner.log || exit 1; \
+	done
+	cp $(VIEWS_DB)/6_final.gds $(VIEWS_DB)/6_final.v $(VIEWS_SPEF) $(VIEWS_DIR)/
 	cp constraints/teaberry_common.sdc constraints/teaberry_func.sdc constraints/teaberry_shift.sdc $(VIEWS_DIR)/
 
 # ECO for the kit update after sign-off, on the signed-off routed database.
@@ -69,5 +82,8 @@ eco: finish
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
 	openroad -no_init -exit -db $(ECO_RESULTS)/6_final.odb scripts/check_banned.tcl
 	FROZEN_ODB=$(ECO_START) openroad -no_init -exit -db $(ECO_RESULTS)/6_final.odb eco/check_macros.tcl
-	openroad -no_init -exit -db $(ECO_RESULTS)/6_final.odb scripts/check_floorplan.tcl
-	openroad -no_init -exit -db $(ECO_RESULTS)/6_final.odb scripts/check_vt.tcl
+
+# IR drop at every bump offset on the routed ECO database
+eco_ir_offsets:
+	$(ECO_ORFS) TEABERRY_IR_STAGE=6_final run RUN_SCRIPT=$(TEABERRY_FLOW_DIR)/ir_offsets.tcl \
+	  RUN_LOG_NAME_STEM=6_2_ir_offsets

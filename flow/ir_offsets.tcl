@@ -1,6 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] ir_bumps.tcl]
-load_design 3_place.odb 3_place.sdc
+# the placed database, or TEABERRY_IR_STAGE's (the ECO's 6_final)
+set stage [expr {[info exists ::env(TEABERRY_IR_STAGE)] ? $::env(TEABERRY_IR_STAGE) : "3_place"}]
+load_design $stage.odb $stage.sdc
 
 set corner slow
 

@@ -25,6 +25,11 @@ proc fail {message} {
     exit 1
 }
 
+# under the flow's run target the corner's Liberty list is at hand
+if {![info exists ::env(COMPARE_LIBS)] && [info exists ::env(COMPARE_CORNER)]
+    && [info exists ::env([string toupper $::env(COMPARE_CORNER)]_LIB_FILES)]} {
+    set ::env(COMPARE_LIBS) $::env([string toupper $::env(COMPARE_CORNER)]_LIB_FILES)
+}
 foreach name {COMPARE_CORNER COMPARE_LIBS COMPARE_ODB COMPARE_SPEF COMPARE_SDC COMPARE_VIEWS} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
         fail "$name is not set"
