@@ -4,10 +4,14 @@ design = "design.json"
 # about 110,000 cells after the clock tree and repair
 patience = 3
 
+# -D results=FOLDER times another routed database under these corners
+[vars]
+results = "build/teaberry/results/asap7/teaberry/base"
+
 [files]
 synth = "build/teaberry/results/asap7/teaberry/base/1_2_yosys.v"
-odb = "build/teaberry/results/asap7/teaberry/base/6_final.odb"
-gds = "build/teaberry/results/asap7/teaberry/base/6_final.gds"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -7,12 +7,16 @@ design = "design.json"
 # about 110,000 cells after the clock tree and repair
 patience = 3
 
+# -D results=FOLDER times another routed database under these corners
+[vars]
+results = "build/eco/results/asap7/teaberry/eco"
+
 # The synthesized netlist stays that of the signed-off design, so equivalence
 # proves that the replacements kept the function.
 [files]
 synth = "build/teaberry/results/asap7/teaberry/base/1_2_yosys.v"
-odb = "build/eco/results/asap7/teaberry/eco/6_final.odb"
-gds = "build/eco/results/asap7/teaberry/eco/6_final.gds"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # A third of the cells are swapped or rebuilt and legalised, and every net is
 # routed again, so placement and wiring are not kept. Macros are compared by
