@@ -1,6 +1,7 @@
 #!/bin/bash
 # sign-off of the routed block and of its kit-update ECO: the signoff command
-# and the project's own checks on each database, then the hand-off views
+# and the project's own checks on each database, then the hand-off views.
+# RELEASE=1 applies the release bars to both sign-off runs.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,13 +9,22 @@ PLACED=build/teaberry/results/asap7/teaberry/base/3_place.odb
 FINAL=build/teaberry/results/asap7/teaberry/base/6_final.odb
 ECO_RESULTS=build/eco/results/asap7/teaberry/eco
 ECO_FINAL=$ECO_RESULTS/6_final.odb
+RELEASE=${RELEASE:-0}
 source scripts/steps.sh
 
 whole_signoff() {
   local config=$1 out=$2
   shift 2
-  signoff run "$config" -j 12 "$@" --out "$out" | tee "$out.log"
+  [ "$RELEASE" = 1 ] && set -- "$@" --release
+  signoff run "$config" -j 6 "$@" --out "$out" | tee "$out.log"
   tail -n 1 "$out.log" | grep -q "^SIGNOFF PASS"
+}
+
+# on sign-off's extraction of the slow and fast corners
+clock_report() {
+  local database=$1 parasitics=$2
+  env CLOCK_ODB="$database" CLOCK_SDC=constraints/teaberry_func.sdc \
+    CLOCK_SPEF="$parasitics/SS.spef $parasitics/FF.spef" openroad -no_init -exit scripts/clock_report.tcl
 }
 
 # The report must name the activation port group, so that a crash does not
@@ -29,30 +39,64 @@ clock_report_bad() {
 
 # checks that sign-off does not make, on one routed database
 own_checks() {
-  local label=$1 database=$2 parasitics=$3
+  local label=$1 database=$2
   step "floorplan, keep-out and scan targets, $label" openroad -exit -no_init -db "$database" scripts/check_floorplan.tcl
   step "threshold voltage share, $label" openroad -exit -no_init -db "$database" scripts/check_vt.tcl
-  step "clock skew, insertion delay and port registers, $label" \
-    env CLOCK_ODB="$database" CLOCK_SDC=constraints/teaberry_func.sdc \
-    CLOCK_SPEF="$parasitics/SS.spef $parasitics/FF.spef" openroad -no_init -exit scripts/clock_report.tcl
   step "exponent adder copies apart, $label" env EXP_ODB="$database" openroad -no_init -exit scripts/check_exp_copies.tcl
   step "scan shift simulation through every chain, $label" \
-    bash scripts/scan_shift_sim.sh "$database" "$(dirname "$FINAL")/scan_chains.txt"
+    env SCAN_WORK="build/scan_shift_$label" bash scripts/scan_shift_sim.sh "$database" "$(dirname "$FINAL")/scan_chains.txt"
+}
+
+# Parts run side by side, each into its own log, and pass when every step
+# of each passes.
+run_parts() {
+  local part status=0
+  local pids=()
+  for part in "$@"; do
+    bash "$0" "$part" >"build/signoff/$part.log" 2>&1 &
+    pids+=($!)
+  done
+  for index in "${!pids[@]}"; do
+    wait "${pids[$index]}" || status=1
+    cat "build/signoff/${@:index+1:1}.log"
+  done
+  return $status
 }
 
 mkdir -p build/signoff
-step "signoff, every check" whole_signoff signoff/teaberry.toml build/signoff/teaberry --record
-step "floorplan and scan targets after placement" openroad -exit -no_init -db "$PLACED" scripts/check_floorplan.tcl
-own_checks "routed" "$FINAL" build/signoff/teaberry/parasitics
-step "clock report fails on a port register behind a deep branch" clock_report_bad
-step "four-state reset simulation" bash scripts/reset_xsim.sh
-step "IR drop at every bump offset" make --no-print-directory ir_offsets
-step "hand-off views" make --no-print-directory views
-
-step "kit update ECO" make --no-print-directory eco
-step "signoff of the ECO, every check" whole_signoff signoff/teaberry_eco.toml build/signoff/eco
-own_checks "ECO" "$ECO_FINAL" build/signoff/eco/parasitics
-step "IR drop at every bump offset, ECO" make --no-print-directory eco_ir_offsets
-step "hand-off views, ECO" make --no-print-directory views VIEWS_DB=$ECO_RESULTS VIEWS_DIR=build/views/eco
+case "${1:-all}" in
+  all)
+    step "frozen and ECO databases" run_parts frozen_signoff frozen_checks eco
+    ;;
+  frozen_signoff)
+    step "signoff, every check" whole_signoff signoff/teaberry.toml build/signoff/teaberry --record
+    step "clock skew, insertion delay and port registers" clock_report "$FINAL" build/signoff/teaberry/parasitics
+    step "clock report fails on a port register behind a deep branch" clock_report_bad
+    ;;
+  frozen_checks)
+    step "floorplan and scan targets after placement" openroad -exit -no_init -db "$PLACED" scripts/check_floorplan.tcl
+    own_checks routed "$FINAL"
+    step "four-state reset simulation" bash scripts/reset_xsim.sh
+    step "IR drop at every bump offset" make --no-print-directory ir_offsets
+    step "hand-off views" make --no-print-directory views
+    ;;
+  eco)
+    step "kit update ECO" make --no-print-directory eco
+    step "ECO sign-off and checks" run_parts eco_signoff eco_checks
+    ;;
+  eco_signoff)
+    step "signoff of the ECO, every check" whole_signoff signoff/teaberry_eco.toml build/signoff/eco
+    step "clock skew, insertion delay and port registers, ECO" clock_report "$ECO_FINAL" build/signoff/eco/parasitics
+    ;;
+  eco_checks)
+    own_checks ECO "$ECO_FINAL"
+    step "IR drop at every bump offset, ECO" make --no-print-directory eco_ir_offsets
+    step "hand-off views, ECO" make --no-print-directory views VIEWS_DB=$ECO_RESULTS VIEWS_DIR=build/views/eco
+    ;;
+  *)
+    echo "usage: $0 [all|frozen_signoff|frozen_checks|eco|eco_signoff|eco_checks]" >&2
+    exit 2
+    ;;
+esac
 
 steps_done
