@@ -34,11 +34,16 @@ module reset_xsim_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
+  // the routed netlist takes no parameters
+`ifdef GATE_NETLIST
+  teaberry dut (.*);
+`else
   teaberry #(
       .COLUMNS(4)
   ) dut (
       .*
   );
+`endif
 
   // clocks
   always #(CLK_PERIOD_NS / 2.0) clk = !clk;
