@@ -57,6 +57,10 @@ column names another run.
   a pin without an access point did not run in run 09, which needed none of them; the move has not yet cleared a marker
   on this block.
 - Hold at FF is +0.8 ps, on the first flip-flop of a scan chain behind its `scan_in` port.
+- The four-state reset simulation fails on `scan_out` on run 09's routed netlist (scripts/reset_gate_xsim.sh). Twelve
+  of the 16 chains (bits 0 to 5, 7 and 10 to 14) end at a flip-flop without reset, whose value is unknown after reset
+  in the RTL simulation as well. The RTL ties `scan_out` to 0, so only the netlist shows it. The other control outputs
+  are known, and the copy with the activation input's reset tied off is detected.
 - The flow here differs from cf76dba by one refactor of flow/route_fix.tcl (dc97a21), which gives the same nets on run
   08's marker report but has not been through a full run.
 
@@ -110,6 +114,12 @@ shared the machine.
 `signoff` run, recorded in runs/signoff.csv, and the project's own checks on the routed database (floorplan, keep-out
 and scan targets, SLVT share, clock skew and port registers, exponent adder copies, scan shift, four-state reset, IR
 drop at every bump offset). It takes about three hours on 14 threads and runs outside CI.
+
+`bash scripts/reset_gate_xsim.sh DATABASE` runs the four-state reset bench on the netlist of a database in Icarus, with
+cell models from the slow-corner Liberty. Their flip-flops load D only on a rise from a known low clock (or from the
+start of the run) and go to X where D differs on any other rising edge. With
+`--mutant` the core reset is tied off at the data logic of the activation input's ready register, and `act_tready` must
+come out unknown. On run 09's routed database each run takes under a minute and about 2 GB. It runs outside CI.
 
 | target | what it does |
 |---|---|
