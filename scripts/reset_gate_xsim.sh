@@ -1,14 +1,17 @@
 #!/bin/bash
-# usage: scripts/reset_gate_xsim.sh DATABASE [--mutant]
+# usage: scripts/reset_gate_xsim.sh DATABASE [--mutant | --scan-out]
 # The bench of scripts/reset_xsim.sh on the netlist of a database, in Icarus.
+# The verdict is on the control outputs; scan_out, which carries chain data
+# only in shift mode, is judged with --scan-out.
 # GATE_XSIM_WORK sets the build directory (default build/gate_xsim).
 set -uo pipefail
 
-if [ $# -lt 1 ] || [ $# -gt 2 ] || { [ $# -eq 2 ] && [ "$2" != --mutant ]; }; then
-  echo "usage: $0 DATABASE [--mutant]" >&2
+if [ $# -lt 1 ] || [ $# -gt 2 ] || { [ $# -eq 2 ] && [ "$2" != --mutant ] && [ "$2" != --scan-out ]; }; then
+  echo "usage: $0 DATABASE [--mutant | --scan-out]" >&2
   exit 2
 fi
-mutant=$([ $# -eq 2 ] && echo 1 || echo 0)
+mutant=$([ "${2:-}" = --mutant ] && echo 1 || echo 0)
+scan_out=$([ "${2:-}" = --scan-out ] && echo 1 || echo 0)
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
 database=$(realpath -m "$1")
@@ -124,18 +127,28 @@ run_step compile iverilog -g2012 -DGATE_NETLIST -o "$work/reset_xsim.vvp" -s res
 vvp -n "$work/reset_xsim.vvp" >"$work/simulate.log" 2>&1
 status=$?
 grep -E '^[a-z_]+ +[01xz]+ +(ok|unknown)$' "$work/simulate.log"
-unknown=$(grep -cE '^[a-z_]+ +[01xz]+ +unknown$' "$work/simulate.log")
+control=$(grep -E '^[a-z_]+ +[01xz]+ +(ok|unknown)$' "$work/simulate.log" | grep -vc '^scan_out ')
+unknown=$(grep -E '^[a-z_]+ +[01xz]+ +unknown$' "$work/simulate.log" | grep -vc '^scan_out ')
+scan_unknown=$(grep -E '^scan_out +[01xz]+ +unknown$' "$work/simulate.log" | awk '{ print gsub(/[xz]/, "", $2) }')
 
 # verdict
-# A run that stops early must not pass, so the bench's last line must be PASS too.
+# A run that stops early must not pass, so the bench must have given its
+# verdict and reported every output.
+if ! grep -qE '^(PASS|FAIL: [0-9]+ outputs unknown)$' "$work/simulate.log" || [ "$control" -ne 6 ] \
+    || ! grep -qE '^scan_out ' "$work/simulate.log"; then
+  fail "the bench did not run to its verdict, simulation exit $status ($((SECONDS - start)) s)"
+fi
 if [ "$mutant" -eq 1 ]; then
-  if [ $status -ne 0 ] && grep -q '^act_tready .*unknown$' "$work/simulate.log"; then
+  if grep -q '^act_tready .*unknown$' "$work/simulate.log"; then
     echo "$check: mutant detected, act_tready unknown ($((SECONDS - start)) s)"
     exit 0
   fi
-  fail "mutant not detected, simulation exit $status ($((SECONDS - start)) s)"
+  fail "mutant not detected ($((SECONDS - start)) s)"
 fi
-if [ $status -ne 0 ] || [ "$(tail -n 1 "$work/simulate.log")" != PASS ]; then
-  fail "$unknown control outputs unknown, simulation exit $status ($((SECONDS - start)) s)"
+if [ "$scan_out" -eq 1 ]; then
+  [ -z "$scan_unknown" ] || fail "${scan_unknown} of 16 scan_out bits unknown after reset ($((SECONDS - start)) s)"
+  echo "$check: PASS, scan_out known after reset in $((SECONDS - start)) s"
+  exit 0
 fi
-echo "$check: PASS, control outputs known after reset in $((SECONDS - start)) s"
+[ "$unknown" -eq 0 ] || fail "$unknown of 6 control outputs unknown ($((SECONDS - start)) s)"
+echo "$check: PASS, the 6 control outputs known after reset in $((SECONDS - start)) s${scan_unknown:+; ${scan_unknown} of 16 scan_out bits unknown (--scan-out)}"

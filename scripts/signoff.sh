@@ -45,6 +45,10 @@ own_checks() {
   step "exponent adder copies apart, $label" env EXP_ODB="$database" openroad -no_init -exit scripts/check_exp_copies.tcl
   step "scan shift simulation through every chain, $label" \
     env SCAN_WORK="build/scan_shift_$label" bash scripts/scan_shift_sim.sh "$database" "$(dirname "$FINAL")/scan_chains.txt"
+  step "four-state reset simulation of the netlist, $label" \
+    env GATE_XSIM_WORK="build/gate_xsim_$label" bash scripts/reset_gate_xsim.sh "$database"
+  listed reset_scan_out "scan_out known after reset in the netlist, $label" \
+    env GATE_XSIM_WORK="build/gate_xsim_$label" bash scripts/reset_gate_xsim.sh "$database" --scan-out
 }
 
 # Parts run side by side, each into its own log, and pass when every step
@@ -77,6 +81,8 @@ case "${1:-all}" in
     step "floorplan and scan targets after placement" openroad -exit -no_init -db "$PLACED" scripts/check_floorplan.tcl
     own_checks routed "$FINAL"
     step "four-state reset simulation" bash scripts/reset_xsim.sh
+    step "four-state reset simulation fails with the activation input out of reset" \
+      env GATE_XSIM_WORK=build/gate_xsim_mutant bash scripts/reset_gate_xsim.sh "$FINAL" --mutant
     step "IR drop at every bump offset" make --no-print-directory ir_offsets
     step "hand-off views" make --no-print-directory views
     ;;

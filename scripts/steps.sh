@@ -16,7 +16,26 @@ step() {
   fi
 }
 
+# listed KEY NAME COMMAND...: a check that is known to fail, with its row in
+# signoff/pending under KEY; it runs and counts as open while it fails
+open=0
+listed() {
+  local key=$1 name=$2
+  shift 2
+  echo "== $name (listed under $key)"
+  if ! grep -q "^$key " signoff/pending; then
+    failed=$((failed + 1))
+    echo "== $name: FAIL, no row $key in signoff/pending"
+  elif "$@"; then
+    failed=$((failed + 1))
+    echo "== $name: passes, so the row $key must leave signoff/pending"
+  else
+    open=$((open + 1))
+    echo "== $name: open ($key)"
+  fi
+}
+
 steps_done() {
-  echo "$passed passed, $failed failed"
+  echo "$passed passed, $failed failed, $open open"
   [ "$failed" -eq 0 ]
 }

@@ -90,7 +90,7 @@ module reset_xsim_tb;
       $display("PASS");
       $finish(0);
     end
-    $display("FAIL: %0d control outputs unknown", failures);
+    $display("FAIL: %0d outputs unknown", failures);
     $fatal(1);
   end
 
