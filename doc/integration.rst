@@ -72,20 +72,26 @@ registers' depth. ``safety_clk`` adds 67.4 ps at SS and 39.2 ps at FF, with abou
 Timing views
 ------------
 
-``make views`` writes the hand-off views of a routed database into build/views: GDS, abstract LEF, netlist, SPEF,
-Liberty timing models at the slow and fast corners, and the ``func`` and ``shift`` constraints. Each timing model is
-written in a session of its own, from constraints/teaberry_model.sdc, which are the flow's constraints without a
-driving cell on the clock ports, so that the model's arcs start at the clock pin. The views of the frozen database come
-from build/teaberry, and those of the kit update's ECO from build/eco (``VIEWS_DB``).
+``make views`` writes the hand-off views of a routed database: GDS, abstract LEF, netlist, SPEF, Liberty timing models
+at the slow and fast corners, and the ``func`` and ``shift`` constraints. ``make signoff`` writes the views of the
+frozen database into build/views/frozen and those of the kit update's ECO into build/views/eco. A chip built with the
+updated kit takes the ECO's views, since the frozen database holds cells that the update bans.
 
-The models have known limits, measured on run 08's database by scripts/compare_views.tcl against the block's own STA:
+Each timing model is written in a session of its own, from constraints/teaberry_model.sdc, which are the flow's
+constraints without a driving cell on the clock ports, so that the model's arcs start at the clock pin. ``make views``
+then sets a few of the model's arcs beside the block's own STA at the same corner (scripts/compare_views.tcl, in
+arcs_slow.txt and arcs_fast.txt beside the views). The figures below are from run 10, in ps, with the block's STA
+without derates, as the models are written.
 
-- The clock-to-output arcs carry the maximum path only. At the fast corner the model's ``res_tvalid`` clock-to-output
-  is 401.5 ps where the block's shortest is 280.5 ps, so hold at the receivers must be checked with 121 ps taken off
-  the model's figure, or flat.
-- The models carry no on-chip variation derate. Against the derated block the input setup arcs are 31 to 37 ps short
-  at the slow corner and the hold arcs 13 ps short at the fast corner.
-- The data inputs keep their BUFx2 driving cell of the port budgets, 13.5 ps on ``act_tvalid`` at the slow corner.
+ARCS_TABLE
+
+The models have these known limits:
+
+- The clock-to-output arcs carry the maximum path only. Hold at the receivers of the outputs must be checked with
+  the difference in the table taken off the model's minimum, or flat.
+- The models carry no on-chip variation derate. Against the derated block the input setup arcs are 31 to 39 ps short
+  at the slow corner and the hold arcs 13 ps short at the fast corner (run 10).
+- The data inputs keep their BUFx2 driving cell of the port budgets.
 
 Host rules
 ----------

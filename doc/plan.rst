@@ -712,9 +712,15 @@ are. eco/kit_update.py applies the kit change to run-time copies of the extracti
 lists the banned cells. eco/kit_update.tcl then gives each banned instance the smallest allowed drive of the same
 function, or, where the function exists only at xp33 (A2O1A1I, AOI32 and wider, OAI32 and wider), two allowed cells of
 the same function: the non-inverting AND-OR or OR-AND cell with an inverter, or a two-input AND or OR ahead of a
-smaller inverting cell. About a third of the cells change. The other cells, the macros and the pins stay where they
-are, the changed cells are legalised, every net is routed again, and setup and hold are repaired at both corners under
-the new RC. signoff/teaberry_eco.toml signs the result off with the same limits, the raised extraction rules at every
+smaller inverting cell. The other cells, the macros and the pins stay where they are, the changed cells are
+legalised, and setup, hold and transition are repaired at both corners under the new RC on the global route.
+
+On run 09's database the update bans 36,621 of the 111,492 cells (33%). Of these, 34,415 take a larger drive and 2,206
+are rebuilt as two cells. 60,254 of the 113,908 signal nets (53%) touch a changed cell. About half of the changed cells are wider
+than the cells they replace (NOR2, NOR3, NAND3, O2A1O1I and the rebuilt pairs), so legalisation moves changed cells. Every signal net is therefore routed again from a new global
+route, which takes about as long as the flow's own detailed route. Keeping the routing of the other 47% was not tried.
+The flow's route stage follows (flow/route_fix.tcl), with the repair on the routed block's own extraction under the
+new rules and a second route of the nets it changes. signoff/teaberry_eco.toml signs the result off with the same limits, the raised extraction rules at every
 corner, and a frozen table for ports, pins and outline. Function rests on equivalence with the frozen synthesized
 netlist, scripts/check_banned.tcl counts banned cells and eco/check_macros.tcl compares the macros with the frozen
 database.

@@ -145,7 +145,10 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
     report_slack "after repair, global route estimate"
 }
 
+# The repair's buffers have no supply connection until here. Left to the
+# route stage, they made it route 739 nets a second time.
 check_placement -verbose
+global_connect
 
 # The kit has no antenna rules, so there is nothing to repair after routing.
 # The route is run again after DRT-1231 (flow/route_fix.tcl), whose pins it
