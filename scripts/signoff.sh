@@ -16,7 +16,7 @@ whole_signoff() {
   local config=$1 out=$2
   shift 2
   [ "$RELEASE" = 1 ] && set -- "$@" --release
-  signoff run "$config" -j 6 "$@" --out "$out" | tee "$out.log"
+  signoff run "$config" -j 8 "$@" --out "$out" | tee "$out.log"
   tail -n 1 "$out.log" | grep -q "^SIGNOFF PASS"
 }
 
@@ -67,10 +67,14 @@ run_parts() {
   return $status
 }
 
+# The ECO's detailed route takes 39 GB of the machine's 47 on 14 threads, so
+# it runs alone, and each sign-off run beside the checks of its own database.
 mkdir -p build/signoff
 case "${1:-all}" in
   all)
-    step "frozen and ECO databases" run_parts frozen_signoff frozen_checks eco
+    step "sign-off and own checks of the frozen database" run_parts frozen_signoff frozen_checks
+    step "kit update ECO" make --no-print-directory eco
+    step "sign-off and own checks of the ECO database" run_parts eco_signoff eco_checks
     ;;
   frozen_signoff)
     step "signoff, every check" whole_signoff signoff/teaberry.toml build/signoff/teaberry --record
@@ -86,10 +90,6 @@ case "${1:-all}" in
     step "IR drop at every bump offset" make --no-print-directory ir_offsets
     step "hand-off views" make --no-print-directory views
     ;;
-  eco)
-    step "kit update ECO" make --no-print-directory eco
-    step "ECO sign-off and checks" run_parts eco_signoff eco_checks
-    ;;
   eco_signoff)
     step "signoff of the ECO, every check" whole_signoff signoff/teaberry_eco.toml build/signoff/eco
     step "clock skew, insertion delay and port registers, ECO" clock_report "$ECO_FINAL" build/signoff/eco/parasitics
@@ -100,7 +100,7 @@ case "${1:-all}" in
     step "hand-off views, ECO" make --no-print-directory views VIEWS_DB=$ECO_RESULTS VIEWS_DIR=build/views/eco
     ;;
   *)
-    echo "usage: $0 [all|frozen_signoff|frozen_checks|eco|eco_signoff|eco_checks]" >&2
+    echo "usage: $0 [all|frozen_signoff|frozen_checks|eco_signoff|eco_checks]" >&2
     exit 2
     ;;
 esac
