@@ -86,4 +86,4 @@ eco: finish
 # IR drop at every bump offset on the routed ECO database
 eco_ir_offsets:
 	$(ECO_ORFS) TEABERRY_IR_STAGE=6_final run RUN_SCRIPT=$(TEABERRY_FLOW_DIR)/ir_offsets.tcl \
-	  RUN_LOG_NAME_STEM=6_2_ir_offsets
+	  RUN_LOG_NAME_STEM=6_2_ir_offsets_$(TEABERRY_IR_SRAM)

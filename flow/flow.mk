@@ -24,9 +24,14 @@ floorplan:
 ir_estimate: floorplan
 	$(TEABERRY_ORFS) run RUN_SCRIPT=$(TEABERRY_FLOW_DIR)/ir_estimate.tcl RUN_LOG_NAME_STEM=2_5_ir_estimate
 
-# IR drop at every bump offset across one pitch, on the placed database
-ir_offsets: place
-	$(TEABERRY_ORFS) run RUN_SCRIPT=$(TEABERRY_FLOW_DIR)/ir_offsets.tcl RUN_LOG_NAME_STEM=3_6_ir_offsets
+# IR drop at every bump offset across one pitch, on the routed database,
+# with the SRAMs at 4 mW (TEABERRY_IR_SRAM=fixed) or at their Liberty power
+# where that is higher (liberty)
+TEABERRY_IR_SRAM ?= fixed
+export TEABERRY_IR_SRAM
+ir_offsets:
+	$(TEABERRY_ORFS) TEABERRY_IR_STAGE=6_final run RUN_SCRIPT=$(TEABERRY_FLOW_DIR)/ir_offsets.tcl \
+	  RUN_LOG_NAME_STEM=6_2_ir_offsets_$(TEABERRY_IR_SRAM)
 
 gpl:
 	$(TEABERRY_ORFS) 3_3_place_gp

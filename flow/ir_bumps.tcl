@@ -2,10 +2,11 @@
 set bump_pitch 50.0
 set bump_pad 16.0
 
-# Each SRAM draws the given power, or its Liberty power where that is higher.
-# PSM adds the power set here to Liberty's, so only the difference is set. The
-# SRAMs above the given power are returned.
-proc set_sram_power {corner power} {
+# Each SRAM draws the given power, or its Liberty power where that is higher
+# unless exactly is set. PSM adds the power set here to Liberty's, so only the
+# difference is set. The SRAMs whose Liberty power is above the given power are
+# returned.
+proc set_sram_power {corner power {exactly 0}} {
   set block [ord::get_db_block]
   set above {}
   foreach inst [$block getInsts] {
@@ -13,7 +14,8 @@ proc set_sram_power {corner power} {
       continue
     }
     set liberty_power [lindex [sta::instance_power [get_cells [$inst getName]] [sta::find_scene $corner]] 3]
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {max(0.0, $power - $liberty_power)}]
+    set difference [expr {$power - $liberty_power}]
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$exactly ? $difference : max(0.0, $difference)}]
     if {$liberty_power > $power} {
       lappend above [list [$inst getName] $liberty_power]
     }

@@ -10,10 +10,15 @@ set corner slow
 set_power_activity -input -activity 0.2
 report_power -corner $corner
 
-# SRAMs at 4 mW or their Liberty power
+# SRAMs at 4 mW, as the requirement takes them, or with TEABERRY_IR_SRAM
+# set to liberty at their Liberty power where that is higher
 set sram_power 4e-3
+set sram_model [expr {[info exists ::env(TEABERRY_IR_SRAM)] ? $::env(TEABERRY_IR_SRAM) : "fixed"}]
+if {$sram_model ni {fixed liberty}} {
+  error "ir: TEABERRY_IR_SRAM must be fixed or liberty, not $sram_model"
+}
 set liberty_above {}
-foreach entry [set_sram_power $corner $sram_power] {
+foreach entry [set_sram_power $corner $sram_power [expr {$sram_model eq "fixed"}]] {
   lassign $entry inst_name liberty_power
   lappend liberty_above [format "%s %.2f mW" $inst_name [expr {1e3 * $liberty_power}]]
 }
@@ -53,8 +58,9 @@ if {[info exists ::env(TEABERRY_IR_OFFSETS)]} {
 set supply_voltage [lindex $::env(PWR_NETS_VOLTAGES) 1]
 set anchors [bump_anchors $bump_pitch]
 set rail_voltage [dict create VDD $supply_voltage VSS 0.0]
-file mkdir $::env(OBJECTS_DIR)/ir_offsets
-set voltages $::env(OBJECTS_DIR)/ir_offsets/voltages.csv
+set work $::env(OBJECTS_DIR)/ir_offsets_$sram_model
+file mkdir $work
+set voltages $work/voltages.csv
 set analyses 0
 set solve_time 0
 foreach net_name {VDD VSS} {
@@ -68,7 +74,7 @@ foreach offset $offsets {
   foreach {net_name anchor} $anchors {
     lassign $anchor x0 y0
     set voltage [dict get $rail_voltage $net_name]
-    set sources $::env(OBJECTS_DIR)/ir_offsets/${net_name}_${i}_${j}.vsrc
+    set sources $work/${net_name}_${i}_${j}.vsrc
     set pads [write_bumps $sources $net_name [expr {$x0 + $dx}] [expr {$y0 + $dy}] $bump_pitch $bump_pad $voltage]
     if {$pads == 0} {
       error "ir: no $net_name pad lands on an M9 strap at offset $dx, $dy um"
@@ -89,7 +95,7 @@ foreach offset $offsets {
     set result($net_name,$i,$j) [list $percent $pads $x $y]
     if {$drop > [lindex $worst($net_name) 0]} {
       set worst($net_name) [list $drop $percent $dx $dy $inst_name $x $y]
-      file copy -force $voltages $::env(REPORTS_DIR)/ir_offsets_$net_name.csv
+      file copy -force $voltages $::env(REPORTS_DIR)/ir_offsets_${sram_model}_$net_name.csv
     }
   }
 }
@@ -99,7 +105,7 @@ set lines {}
 lappend lines [format "ir: supply of the flow's corner %s, logic at the slow corner, %.0f mW per SRAM" \
   $::env(CORNER) [expr {1e3 * $sram_power}]]
 foreach entry $liberty_above {
-  lappend lines "ir: at its Liberty power, $entry"
+  lappend lines [expr {$sram_model eq "liberty" ? "ir: at its Liberty power, $entry" : "ir: taken at 4 mW, Liberty power $entry"}]
 }
 lappend lines [format "ir: grid moved from the anchor in %.0f um steps, %d analyses, %.1f s each" \
   $step $analyses [expr {$solve_time / 1e3 / $analyses}]]
@@ -127,7 +133,7 @@ foreach net_name {VDD VSS} {
     lappend over $net_name
   }
 }
-set report [open $::env(REPORTS_DIR)/ir_offsets.rpt w]
+set report [open $::env(REPORTS_DIR)/ir_offsets_$sram_model.rpt w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]

@@ -72,9 +72,9 @@ run_parts() {
 mkdir -p build/signoff
 case "${1:-all}" in
   all)
-    step "sign-off and own checks of the frozen database" run_parts frozen_signoff frozen_checks
+    step "sign-off and own checks of the frozen database" run_parts frozen_signoff frozen_checks frozen_ir_liberty
     step "kit update ECO" make --no-print-directory eco
-    step "sign-off and own checks of the ECO database" run_parts eco_signoff eco_checks
+    step "sign-off and own checks of the ECO database" run_parts eco_signoff eco_checks eco_ir_liberty
     ;;
   frozen_signoff)
     step "signoff, every check" whole_signoff signoff/teaberry.toml build/signoff/teaberry --record
@@ -90,8 +90,12 @@ case "${1:-all}" in
     step "IR drop at every bump offset" make --no-print-directory ir_offsets
     step "hand-off views" make --no-print-directory views
     ;;
+  frozen_ir_liberty)
+    listed ir_sram_liberty_power "IR drop at every bump offset, SRAMs at their Liberty power" \
+      make --no-print-directory ir_offsets TEABERRY_IR_SRAM=liberty
+    ;;
   eco_signoff)
-    step "signoff of the ECO, every check" whole_signoff signoff/teaberry_eco.toml build/signoff/eco
+    step "signoff of the ECO, every check" whole_signoff signoff/teaberry_eco.toml build/signoff/eco --record
     step "clock skew, insertion delay and port registers, ECO" clock_report "$ECO_FINAL" build/signoff/eco/parasitics
     ;;
   eco_checks)
@@ -99,8 +103,12 @@ case "${1:-all}" in
     step "IR drop at every bump offset, ECO" make --no-print-directory eco_ir_offsets
     step "hand-off views, ECO" make --no-print-directory views VIEWS_DB=$ECO_RESULTS VIEWS_DIR=build/views/eco
     ;;
+  eco_ir_liberty)
+    listed ir_sram_liberty_power "IR drop at every bump offset, SRAMs at their Liberty power, ECO" \
+      make --no-print-directory eco_ir_offsets TEABERRY_IR_SRAM=liberty
+    ;;
   *)
-    echo "usage: $0 [all|frozen_signoff|frozen_checks|eco_signoff|eco_checks]" >&2
+    echo "usage: $0 [all|frozen_signoff|frozen_checks|frozen_ir_liberty|eco_signoff|eco_checks|eco_ir_liberty]" >&2
     exit 2
     ;;
 esac
