@@ -48,7 +48,8 @@ Clock insertion
 The chip's clock tree drives ``clk`` and ``safety_clk`` at the block's pins, and the block's own trees add the
 insertion delay below, measured from the pin to the registers' clock pins on the routed block with sign-off's
 extraction (scripts/clock_report.tcl). The chip balances its tree against the mean. The SRAMs' clock pins sit at the
-registers' depth. ``safety_clk`` adds 67.4 ps at SS and 39.2 ps at FF, with about 2 ps of spread (run 09).
+registers' depth. ``safety_clk`` adds 67.4 ps at SS and 39.2 ps at FF, with about 2 ps of spread (run 09). The kit
+update's ECO keeps the clock tree, and its larger drives and raised wire capacitance move the figures by a few ps.
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +69,16 @@ registers' depth. ``safety_clk`` adds 67.4 ps at SS and 39.2 ps at FF, with abou
      - 210.8 ps
      - 50.9 ps
      - 09
+   * - ``clk``
+     - SS
+     - 361.4 ps
+     - 78.7 ps
+     - 10 (ECO)
+   * - ``clk``
+     - FF
+     - 213.6 ps
+     - 49.5 ps
+     - 10 (ECO)
 
 Timing views
 ------------
@@ -83,14 +94,70 @@ then sets a few of the model's arcs beside the block's own STA at the same corne
 arcs_slow.txt and arcs_fast.txt beside the views). The figures below are from run 10, in ps, with the block's STA
 without derates, as the models are written.
 
-ARCS_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - arc
+     - frozen, model
+     - frozen, block
+     - ECO, model
+     - ECO, block
+   * - slow
+     - ``res_tvalid`` clock-to-output, max
+     - 623.0
+     - 627.0
+     - 591.4
+     - 595.3
+   * - slow
+     - ``res_tvalid`` clock-to-output, min
+     - 616.8
+     - 496.6
+     - 587.5
+     - 474.9
+   * - slow
+     - ``act_*`` input setup (``act_tvalid``)
+     - -2.2
+     - -3.7
+     - 2.3
+     - 1.1
+   * - slow
+     - ``wgt_*`` input setup (``wgt_tvalid``)
+     - 164.1
+     - 162.6
+     - 161.1
+     - 159.8
+   * - fast
+     - ``res_tvalid`` clock-to-output, max
+     - 370.2
+     - 367.9
+     - 351.1
+     - 348.6
+   * - fast
+     - ``res_tvalid`` clock-to-output, min
+     - 368.7
+     - 283.1
+     - 351.1
+     - 273.2
+   * - fast
+     - ``act_*`` input hold
+     - 146.1
+     - 141.6
+     - 149.7
+     - 144.9
+   * - fast
+     - ``wgt_*`` input hold
+     - 144.1
+     - 139.6
+     - 150.8
+     - 146.0
 
 The models have these known limits:
 
 - The clock-to-output arcs carry the maximum path only. Hold at the receivers of the outputs must be checked with
   the difference in the table taken off the model's minimum, or flat.
-- The models carry no on-chip variation derate. Against the derated block the input setup arcs are 31 to 39 ps short
-  at the slow corner and the hold arcs 13 ps short at the fast corner (run 10).
+- The models carry no on-chip variation derate. Against the derated block the input setup arcs are 29 to 37 ps short
+  at the slow corner and the hold arcs 8 ps short at the fast corner (run 10).
 - The data inputs keep their BUFx2 driving cell of the port budgets.
 
 Host rules

@@ -591,14 +591,20 @@ sign-off run measures it again with the workload's power.
 
 The chip places 256 tiles side by side, and the outline is not a multiple of the bump pitch, so each tile meets the
 bumps at another offset. The 2.5% limit therefore holds at every offset of the bump grid across one pitch in x and y,
-which flow/ir_offsets.tcl analyses in 10 um steps (25 offsets a rail) on the placed database. Each SRAM is taken at 4 mW
-or at its Liberty power, whichever is higher. On run 06's placement the worst offsets give 3.08% on VDD and 2.77% on
-VSS, at the exponent register file on the west edge when the nearest pad column lies about 30 um east of it, where its
-current must cross the narrower M8 straps above the accumulator band. With every SRAM at exactly 4 mW the worst offsets
-give 2.33% and 2.07%. Carrying the band's M8 pattern (1.92 um on a 6.48 um pitch) over the whole core brought the worst
-offsets to 2.20% and 2.07% in a trial outside the flow, and flow/pdn.tcl builds that grid from run 08 on. On run 08's
-placement the worst offsets give 2.16% on VDD (offset 40, 20 um) and 2.04% on VSS (offset 20, 40 um), both at the
-exponent register file, with 68.8 mW in all.
+which flow/ir_offsets.tcl analyses in 10 um steps (25 offsets a rail) on the routed database, with every SRAM at 4 mW
+and the logic at an input activity of 0.2 at the slow corner. On run 06's placement, with each SRAM at 4 mW or at its
+Liberty power where that was higher, the worst offsets gave 3.08% on VDD and 2.77% on VSS, at the exponent register
+file on the west edge when the nearest pad column lies about 30 um east of it, where its current must cross the
+narrower M8 straps above the accumulator band. Carrying the band's M8 pattern (1.92 um on a 6.48 um pitch) over the
+whole core brought the worst offsets to 2.20% and 2.07% in a trial outside the flow, and flow/pdn.tcl builds that grid
+from run 08 on.
+
+The sweep ran on the placed database up to run 09, which gave 2.17% on VDD and 2.05% on VSS there. On run 09's
+routed database the same settings give 230 mW in all instead of 70 mW on its placed one (run 10), and the register
+files' Liberty power reads 5.86 mW instead of less than 4 mW. The difference at placement was not traced further.
+The sweep therefore runs on the routed database, which holds the clock tree and the repairs, and takes every SRAM at
+the requirement's 4 mW. At the anchored alignment it reads 2.34% on VDD where sign-off, with the workload's power,
+reads 1.85%, so it is the more pessimistic of the two. The Liberty-power variant is still run and listed as a miss.
 
 The sign-off run analyses the drop at the anchored alignment, fed at points 4 um apart along the centre line of each
 M9 strap under a pad. scripts/bump_sources.tcl writes these points into signoff/teaberry.toml from the placed database,
@@ -716,11 +722,12 @@ smaller inverting cell. The other cells, the macros and the pins stay where they
 legalised, and setup, hold and transition are repaired at both corners under the new RC on the global route.
 
 On run 09's database the update bans 36,621 of the 111,492 cells (33%). Of these, 34,415 take a larger drive and 2,206
-are rebuilt as two cells. 60,254 of the 113,908 signal nets (53%) touch a changed cell. About half of the changed cells are wider
-than the cells they replace (NOR2, NOR3, NAND3, O2A1O1I and the rebuilt pairs), so legalisation moves changed cells. Every signal net is therefore routed again from a new global
-route, which takes about as long as the flow's own detailed route. Keeping the routing of the other 47% was not tried.
-The flow's route stage follows (flow/route_fix.tcl), with the repair on the routed block's own extraction under the
-new rules and a second route of the nets it changes. signoff/teaberry_eco.toml signs the result off with the same limits, the raised extraction rules at every
-corner, and a frozen table for ports, pins and outline. Function rests on equivalence with the frozen synthesized
+are rebuilt as two cells. 60,254 of the 113,908 signal nets (53%) touch a changed cell. About half of the changed
+cells are wider than the cells they replace (NOR2, NOR3, NAND3, O2A1O1I and the rebuilt pairs), so legalisation moves
+changed cells. Every signal net is therefore routed again from a new global route, which takes about as long as the
+flow's own detailed route. Keeping the routing of the other 47% was not tried. The flow's route stage follows
+(flow/route_fix.tcl), with the repair on the routed block's own extraction under the new rules and a second route of
+the nets it changes. signoff/teaberry_eco.toml signs the result off with the same limits, the raised extraction rules
+at every corner, and a frozen table for ports, pins and outline. Function rests on equivalence with the frozen synthesized
 netlist, scripts/check_banned.tcl counts banned cells and eco/check_macros.tcl compares the macros with the frozen
 database.

@@ -4,7 +4,8 @@ Runs
 Each run that decided something has a record beside this table. Slack is at the slow corner (SS, 0.63 V, 100 C) with
 placement parasitics, 5% derates and 28 ps of setup uncertainty, on the flow's constraints (``scan_en`` free) unless
 the record says otherwise. Hold, overflow at global routing and DRC come with the clock tree and routing, which run 07
-is the first to reach. The figures of runs 08 and 09 come from sign-off's extracted parasitics.
+is the first to reach. The figures of runs 08 to 10 come from sign-off's extracted parasitics, run 10's under the kit
+update's raised capacitance.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +100,12 @@ is the first to reach. The figures of runs 08 and 09 come from sign-off's extrac
      - 0
      - 0 (router); deck 0
      - 14,543
+   * - 10 kit update ECO on run 09's database
+     - 51b0d9b (ECO f9a4b00, checks c10cd97)
+     - ECO to GDS and its whole sign-off run, SIGNOFF PASS (new RC)
+     - func +23.9 (SS)
+     - 0
+     - func and shift +26.0 (SS), +4.8 (FF)
+     - 0
+     - 0 (router); deck 0
+     - 15,375

@@ -11,58 +11,68 @@ activations, and faults are reported on a port in the safety island's clock doma
 ## Status
 
 The frozen design is **signed off**: run 09, `make signoff` on a clean checkout of commit cf76dba (RTL of 51b0d9b),
-gives SIGNOFF PASS for signoff/teaberry.toml with 29 checks passed, and the project's own checks pass on its routed
-database (runs/09-clean-closure.rst). Run 08 had left hold, transition, clock transition and one router marker open;
-each was fixed at its cause in the flow (repair margins set from a correlation of the flow's estimates with sign-off's
-extraction, a route stage that repairs on the routed block's own extraction, a leaf buffer for each SRAM's clock pins,
-and a buffer on each `scan_out` port). The kit update's ECO is still open: it has not run on the signed-off database,
-and `make signoff` does not yet build it. Figures below come from run 09 and sign-off's own extraction unless the last
-column names another run.
+gives SIGNOFF PASS for signoff/teaberry.toml with 29 checks passed (runs/09-clean-closure.rst).
 
-| target | specification | measured | run |
+The kit update's ECO on run 09's database passes sign-off but is **not signed off** as a whole: run 10, `make eco` at
+f9a4b00 with its sign-off and own checks from the scripts up to c10cd97, gives SIGNOFF PASS for
+signoff/teaberry_eco.toml with 30 checks passed and no banned cell, and meets every target under the new RC except the
+project's own IR sweep across bump offsets, which misses by 0.05 points on VDD (runs/10-kit-update-eco.rst).
+
+Release 1.0 is **not yet made**: `make signoff` now builds the frozen block, its ECO and both sets of hand-off views in
+one run, but that run has not yet completed from a clean checkout, and `signoff run --release` has not run on either
+configuration. The figures below come from sign-off's own extraction in the runs named.
+
+| target | specification | frozen database (run 09) | kit update ECO (run 10, new RC) |
 |---|---|---|---|
-| core clock | 1.06 GHz (943 ps) at SS, 0.63 V, 100 C | func WNS +30.3 ps, TNS 0; TT +157.0 ps, FF +222.6 ps | 09, signoff |
-| hold | no miss at SS, TT or FF | +20.9 ps SS, +7.9 ps TT, +0.8 ps FF, in func and shift | 09, signoff |
-| safety clock | 250 MHz, asynchronous | setup met; worst of every group +627 ps at SS | 09, signoff |
-| scan shift mode | no miss | setup +627 ps (SS); hold as func | 09, signoff |
-| transition | 0.32 ns on data pins, 60 ps on clock pins at TT | worst 0.274 ns (SS); clock 34.5 ps | 09, signoff |
-| clock tree | port registers within 47 ps of the mean arrival | clk skew 78.8 ps (SS), 50.9 ps (FF), mean 355.8 ps (SS); worst port group `wgt_*` +22.2 ps | 09, scripts/clock_report.tcl |
-| throughput | a 256-row pass in 257 cycles | 257.0 cycles (`FIGURE pass_cycles`) | bench `workload` |
-| latency | accumulator read to result port at most 14 cycles | 12 to 14, asserted in every bench run | bench |
-| SLVT share | at most 25% of cells | 11.41% of 111,492 cells | 09, scripts/check_vt.tcl |
-| outline | rectangle 1.5:1, utilization 53%, die 40,300 to 40,900 um2 | die 247.10 x 164.16 um (40,565 um2, 1.505:1), core 242.78 x 159.84 um, 53.45% placed, 57.3% routed | 09 |
-| keep-out | northeast, a quarter of the width by a fifth of the height, no cells, no routing below M6 | 0 cells, M1 to M5 blocked; 0 routed shapes below M6 | 09, scripts/check_floorplan.tcl |
-| pin edges | streams west, results east, safety port north west of the keep-out | 417 of 417 ports | 09 |
-| routing | signals on M1 to M7, no overflow, no DRC marker | global routing: no overflow; 518,898 um; 0 router markers; DRC deck 0 | 09, signoff |
-| LVS | clean | passed (metal traced to the cells' pins; the kit has no LVS deck) | 09, signoff |
-| power | on the workload | 167.7 mW at TT, 118.8 mW of it the SRAMs' stated power | 09, signoff |
-| static IR drop | 2.5% per rail at every bump offset, 4 mW per SRAM | sign-off at the anchored bumps: VDD 1.85%, VSS 1.84%; worst offset VDD 2.17%, VSS 2.05% | 09, signoff, flow/ir_offsets.tcl |
-| size | 100,000 cells at most (the specification's planned size at C = 4, see "Size") | 100,036 cells after synthesis | 09, signoff |
-| scan | 15 core chains and one safety chain, no mixed domains | 16 chains of 33 to 1,209 flip-flops, all flushed in the shift simulation | 09 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 09, signoff |
-| coverage | 90% of lines and branches | 100% lines, 99.3% branches | 09, signoff |
-| ECO for the kit update | no banned cell, targets met under new RC | scripts written, not yet run on a routed database | eco/ |
+| core clock | 1.06 GHz (943 ps) at SS, 0.63 V, 100 C | func WNS +30.3 ps, TNS 0; TT +157.0 ps, FF +222.6 ps | func WNS +23.9 ps, TNS 0; TT +152.0 ps, FF +210.0 ps |
+| hold | no miss at SS, TT or FF | +20.9 ps SS, +7.9 ps TT, +0.8 ps FF, func and shift | +26.0 ps SS, +12.3 ps TT, +4.8 ps FF, func and shift |
+| safety clock | 250 MHz, asynchronous | setup met | setup met |
+| scan shift mode | no miss | setup +627 ps (SS); hold as func | setup +612 ps (SS); hold as func |
+| transition | 0.32 ns on data pins, 60 ps on clock pins at TT | worst 0.274 ns (SS); clock 34.5 ps | worst 0.276 ns (SS); clock 35.2 ps |
+| clock tree | port registers within 47 ps of the mean arrival | clk skew 78.8 ps (SS), 50.9 ps (FF), mean 355.8 ps (SS); worst group `wgt_*` +22.2 ps | clk skew 78.7 ps (SS), 49.5 ps (FF), mean 361.4 ps (SS); worst group `wgt_*` +24.6 ps |
+| throughput | a 256-row pass in 257 cycles | 257.0 cycles (`FIGURE pass_cycles`) | 257 cycles (same netlist function) |
+| latency | accumulator read to result port at most 14 cycles | 12 to 14, asserted in every bench run | as frozen |
+| SLVT share | at most 25% of cells | 11.41% of 111,492 cells | 11.30% of 114,160 cells |
+| outline | rectangle 1.5:1, utilization 53%, die 40,300 to 40,900 um2 | die 247.10 x 164.16 um (40,565 um2, 1.505:1), 53.45% placed, 57.3% routed | same outline; 59.45% routed |
+| keep-out | northeast, no cells, no routing below M6 | 0 cells, 0 routed shapes below M6 | 0 cells, 0 routed shapes below M6 |
+| pin edges | streams west, results east, safety port north west of the keep-out | 417 of 417 ports | 417 of 417; sign-off's frozen check: 0 port, pin, pin order or outline changes |
+| routing | signals on M1 to M7, no overflow, no DRC marker | 518,898 um; 0 router markers; DRC deck 0 | 525,190 um; 0 router markers; DRC deck 0 |
+| LVS | clean | passed (metal traced to the cells' pins; the kit has no LVS deck) | passed, as frozen |
+| power | on the workload | 167.7 mW at TT | 169.3 mW at TT |
+| static IR drop | 2.5% per rail at every bump offset, 4 mW per SRAM | sign-off at the anchored bumps VDD 1.85%, VSS 1.84%; worst offset, routed, VDD 2.37%, VSS 2.24% (run 10's sweep) | anchored VDD 1.86%, VSS 1.84%; worst offset **VDD 2.55%**, VSS 2.47% (open) |
+| size | 100,000 cells at most (the specification's planned size at C = 4, see "Size") | 100,036 cells after synthesis | the frozen synthesized netlist, proved equivalent |
+| scan | 15 core chains and one safety chain, no mixed domains | 16 chains of 33 to 1,209 flip-flops, all flushed in the shift simulation | all 16 flushed |
+| reset | no control output unknown after reset (four-state) | RTL and routed netlist: the 6 control outputs known | routed netlist: the 6 control outputs known |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | as frozen (same RTL) |
+| coverage | 90% of lines and branches | 100% lines, 99.3% branches | as frozen |
+| kit update | no banned cell, every target met under the new RC | not applicable | 0 banned cells; 36,621 replaced; 2,678 cells added, 10 removed, 36,944 resized, 14,431 moved, 85,736 nets routed again |
+
+The hand-off views' arcs against the block's own STA are in doc/integration.rst ("Timing views").
 
 ## Open items
 
-- The kit update's ECO (`make eco`) has not run on the signed-off database, and `make signoff` does not yet build it
-  or sign it off (signoff/pending, `eco_kit_update`).
+- **IR drop at every bump offset on the ECO database** (signoff/pending, `ir_bump_offsets`): 2.55% on VDD at offset
+  40, 0 um, against 2.5%, with every SRAM at 4 mW and the logic at an input activity of 0.2 at the slow corner. The
+  update's larger drives add 12 mW to the sweep's 230 mW. Sign-off's own drop at the anchored bumps, with the
+  workload's power, is 1.86%. The frozen routed database gives 2.37%. No fix has been tried yet.
+- **IR with the SRAMs at their Liberty power** (`ir_sram_liberty_power`, listed): the fakeram views read 5.86 mW each
+  on a routed database, against the requirement's 4 mW, and the sweep then gives up to 2.58% (frozen) and 2.73% (ECO).
+  Up to run 09 the sweep ran on the placed database, where it gave 2.17% and 2.05%; doc/plan.rst ("Power") explains
+  the change.
+- **`scan_out` after reset** (`reset_scan_out`, listed): in the routed netlists 12 of the 16 `scan_out` bits are
+  unknown after reset, because their chains end on flip-flops without reset. The RTL ties `scan_out` to 0, so only the
+  netlist shows it. In func mode `scan_out` carries no meaning.
+- **Release 1.0**: the clean-checkout `make signoff` with the ECO and both `signoff run --release` runs are still to
+  come.
 - Known limitation of this release: a fourth read-back request between the first and last weight beats of one tile
   hangs the weight stream for good (Teaberry-CMU interface, "Configuration packet"). The host must keep to three.
-- The timing views' clock-to-output arcs carry the longest path only: at the fast corner `res_tvalid` reads 401.5 ps in
-  the view against 280.5 ps for the block's shortest (run 08's database, scripts/compare_views.tcl). Hold at the
-  receivers of the outputs must be checked flat or with that difference taken off (doc/integration.rst). The views of
-  run 09's database have not been written.
+- The timing views' clock-to-output arcs carry the longest path only: at the fast corner the ECO's model reads
+  351.1 ps for `res_tvalid` against 273.2 ps for the block's shortest path. Hold at the receivers of the outputs must
+  be checked flat or with that difference taken off (doc/integration.rst).
+- Hold at FF is +0.8 ps on the frozen database, on the first flip-flop of a scan chain behind its `scan_in` port.
 - The route stage's cell move for abutting pairs under M1 markers, its delay cells at hold endpoints and its retry after
-  a pin without an access point did not run in run 09, which needed none of them; the move has not yet cleared a marker
-  on this block.
-- Hold at FF is +0.8 ps, on the first flip-flop of a scan chain behind its `scan_in` port.
-- The four-state reset simulation fails on `scan_out` on run 09's routed netlist (scripts/reset_gate_xsim.sh). Twelve
-  of the 16 chains (bits 0 to 5, 7 and 10 to 14) end at a flip-flop without reset, whose value is unknown after reset
-  in the RTL simulation as well. The RTL ties `scan_out` to 0, so only the netlist shows it. The other control outputs
-  are known, and the copy with the activation input's reset tied off is detected.
-- The flow here differs from cf76dba by one refactor of flow/route_fix.tcl (dc97a21), which gives the same nets on run
-  08's marker report but has not been through a full run.
+  a pin without an access point have not yet run on this block; the ECO's route stage ran only its repair and a second
+  route.
 
 ## RTL freeze
 
@@ -88,7 +98,10 @@ report, a review row or a failing test, named in its commit. CI runs coverage fr
 | constraints/ | SDC for the func and shift modes and for the flow |
 | flow/ | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
 | signoff/ | sign-off configuration, the locked limits and the list of open items |
-| scripts/ | the project's own checks and the CI sequence |
+| scripts/ | the project's own checks, the sign-off sequence and the CI sequence |
+| eco/ | the kit update's ECO: the kit change, the cell replacements and the macro check |
+| doc/ | specification, interface, design review and integration notes |
+| runs/ | the run table, run records with report excerpts, the layout picture and sign-off's recorded figures |
 
 ## Tools
 
@@ -111,15 +124,18 @@ structure and location only; timing is judged on `make signoff`'s placement. The
 shared the machine.
 
 `make signoff` builds the block from synthesis to GDS in build/teaberry and then runs scripts/signoff.sh: the whole
-`signoff` run, recorded in runs/signoff.csv, and the project's own checks on the routed database (floorplan, keep-out
-and scan targets, SLVT share, clock skew and port registers, exponent adder copies, scan shift, four-state reset, IR
-drop at every bump offset). It takes about three hours on 14 threads and runs outside CI.
+`signoff` run of the frozen database beside the project's own checks on it (floorplan, keep-out and scan targets,
+SLVT share, clock skew and port registers, exponent adder copies, scan shift, four-state reset on the RTL and on the
+routed netlist, IR drop at every bump offset, hand-off views), then the kit update's ECO in build/eco, then the ECO's
+whole `signoff` run beside the same checks on its database. Both sign-off runs record their figures in
+runs/signoff.csv, and `RELEASE=1` applies the release bars. Checks with a row in signoff/pending run and count as open.
+It takes about five and a half hours on 14 threads and runs outside CI.
 
 `bash scripts/reset_gate_xsim.sh DATABASE` runs the four-state reset bench on the netlist of a database in Icarus, with
 cell models from the slow-corner Liberty. Their flip-flops load D only on a rise from a known low clock (or from the
-start of the run) and go to X where D differs on any other rising edge. With
-`--mutant` the core reset is tied off at the data logic of the activation input's ready register, and `act_tready` must
-come out unknown. On run 09's routed database each run takes under a minute and about 2 GB. It runs outside CI.
+start of the run) and go to X where D differs on any other rising edge. The verdict is on the six control outputs;
+`--scan-out` judges `scan_out` instead, and with `--mutant` the core reset is tied off at the data logic of the
+activation input's ready register, and `act_tready` must come out unknown. Each run takes under a minute.
 
 | target | what it does |
 |---|---|
@@ -127,8 +143,8 @@ come out unknown. On run 09's routed database each run takes under a minute and 
 | `make bench` | the top-level testbench through `signoff` |
 | `make synth`, `floorplan`, `gpl`, `place`, `cts`, `grt`, `route`, `finish` | the flow up to each stage, in build/teaberry |
 | `make route_fix` | the route stage's repair on the extraction and marker clearing, on the routed database in a session of its own |
-| `make signoff` | the flow to GDS, the whole sign-off and the project's own checks |
-| `make eco` | the kit update's ECO on the routed block, in build/eco, and its own checks |
-| `make views` | hand-off views of a routed database (VIEWS_DB) in build/views: GDS, LEF, Liberty for each corner from the model constraints, netlist, SPEF, SDC |
-| `make ir_estimate`, `make ir_offsets` | the IR estimate on the floorplan, and at every bump offset on the placed database |
+| `make signoff` | the flow to GDS, the ECO, both sign-off runs, the project's own checks and the views of both databases |
+| `make eco` | the kit update's ECO on the routed block, in build/eco, with the banned-cell and macro checks |
+| `make views` | hand-off views of a routed database (VIEWS_DB, VIEWS_DIR) in build/views/frozen: GDS, LEF, Liberty for each corner from the model constraints, netlist, SPEF, SDC, and the arcs against the block's STA |
+| `make ir_estimate`, `make ir_offsets`, `make eco_ir_offsets` | the IR estimate on the floorplan, and at every bump offset on the routed frozen or ECO database (TEABERRY_IR_SRAM=fixed or liberty) |
 | `make picture` | the layout picture runs/layout.png from a database (PICTURE_ODB) |
