@@ -143,18 +143,6 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
     log_cmd global_route -end_incremental
     estimate_parasitics -global_routing
     report_slack "after repair, global route estimate"
-
-    # The larger drives raised the vectorless power by 12 mW and put the worst
-    # bump offset 0.05 points over the IR limit (run 10), so cells off the
-    # critical paths are made smaller again or move to LVT.
-    report_power -corner slow
-    log_cmd global_route -start_incremental
-    log_cmd repair_timing -recover_power 100 -setup_margin 10 -verbose
-    log_cmd detailed_placement
-    log_cmd global_route -end_incremental
-    estimate_parasitics -global_routing
-    report_power -corner slow
-    report_slack "after power recovery, global route estimate"
 }
 
 # The repair's buffers have no supply connection until here. Left to the

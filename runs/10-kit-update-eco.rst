@@ -208,6 +208,9 @@ Failed or unchecked
   routing, so its route stage routed 739 nets a second time. The release build uses the later script.
 - Keeping the routing of the 47% of signal nets that no changed cell touches was not tried.
 - The IR drop at every bump offset misses on the ECO database: 2.55% on VDD at offset 40, 0 um, against 2.5%, with the
-  sweep's vectorless power (242 mW, against the workload's 169.3 mW). No attempt to lower it was made in this run.
+  sweep's vectorless power (242 mW, against the workload's 169.3 mW). One attempt was started and stopped: power
+  recovery in the ECO after its repair (``repair_timing -recover_power 100 -setup_margin 10``) had resized 3,142
+  cells with no change in cell area after 19,400 iterations and 13 minutes, on a path to well over the ECO's hour,
+  so it was taken out again before detailed routing.
 - ``make signoff`` has not yet run from a clean checkout with the ECO in it, and ``signoff run --release`` was not run
   on either database.

@@ -54,7 +54,8 @@ The hand-off views' arcs against the block's own STA are in doc/integration.rst 
 - **IR drop at every bump offset on the ECO database** (signoff/pending, `ir_bump_offsets`): 2.55% on VDD at offset
   40, 0 um, against 2.5%, with every SRAM at 4 mW and the logic at an input activity of 0.2 at the slow corner. The
   update's larger drives add 12 mW to the sweep's 230 mW. Sign-off's own drop at the anchored bumps, with the
-  workload's power, is 1.86%. The frozen routed database gives 2.37%. No fix has been tried yet.
+  workload's power, is 1.86%. The frozen routed database gives 2.37%. One attempt, power recovery in the ECO, was
+  stopped as too slow for what it changed (runs/10-kit-update-eco.rst).
 - **IR with the SRAMs at their Liberty power** (`ir_sram_liberty_power`, listed): the fakeram views read 5.86 mW each
   on a routed database, against the requirement's 4 mW, and the sweep then gives up to 2.58% (frozen) and 2.73% (ECO).
   Up to run 09 the sweep ran on the placed database, where it gave 2.17% and 2.05%; doc/plan.rst ("Power") explains
