@@ -30,7 +30,7 @@ configuration. The figures below come from sign-off's own extraction in the runs
 | scan shift mode | no miss | setup +627 ps (SS); hold as func | setup +612 ps (SS); hold as func |
 | transition | 0.32 ns on data pins, 60 ps on clock pins at TT | worst 0.274 ns (SS); clock 34.5 ps | worst 0.276 ns (SS); clock 35.2 ps |
 | clock tree | port registers within 47 ps of the mean arrival | clk skew 78.8 ps (SS), 50.9 ps (FF), mean 355.8 ps (SS); worst group `wgt_*` +22.2 ps | clk skew 78.7 ps (SS), 49.5 ps (FF), mean 361.4 ps (SS); worst group `wgt_*` +24.6 ps |
-| throughput | a 256-row pass in 257 cycles | 257.0 cycles (`FIGURE pass_cycles`) | 257 cycles (same netlist function) |
+| throughput | a 256-row pass in 257 cycles | 257.0 cycles (`FIGURE pass_cycles`) | 257 cycles (sign-off's bench run) |
 | latency | accumulator read to result port at most 14 cycles | 12 to 14, asserted in every bench run | as frozen |
 | SLVT share | at most 25% of cells | 11.41% of 111,492 cells | 11.30% of 114,160 cells |
 | outline | rectangle 1.5:1, utilization 53%, die 40,300 to 40,900 um2 | die 247.10 x 164.16 um (40,565 um2, 1.505:1), 53.45% placed, 57.3% routed | same outline; 59.45% routed |
@@ -43,7 +43,7 @@ configuration. The figures below come from sign-off's own extraction in the runs
 | size | 100,000 cells at most (the specification's planned size at C = 4, see "Size") | 100,036 cells after synthesis | the frozen synthesized netlist, proved equivalent |
 | scan | 15 core chains and one safety chain, no mixed domains | 16 chains of 33 to 1,209 flip-flops, all flushed in the shift simulation | all 16 flushed |
 | reset | no control output unknown after reset (four-state) | RTL and routed netlist: the 6 control outputs known | routed netlist: the 6 control outputs known |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | as frozen (same RTL) |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | passed (same RTL) |
 | coverage | 90% of lines and branches | 100% lines, 99.3% branches | as frozen |
 | kit update | no banned cell, every target met under the new RC | not applicable | 0 banned cells; 36,621 replaced; 2,678 cells added, 10 removed, 36,944 resized, 14,431 moved, 85,736 nets routed again |
 
