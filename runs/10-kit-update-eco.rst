@@ -7,7 +7,7 @@ from the scripts of the later commits up to c10cd97, which change the sign-off a
 (below) and, in eco/kit_update.tcl, only the supply connection of the repair's cells, which had already been made on
 this database. The same commits timed each database under the other's extraction rules (``signoff run ... -D
 results=... --only timing``) and wrote the hand-off views of both databases (``make views``, from d33469f on). Excerpts
-are in runs/10/.
+are in runs/10/, with the ECO database's layout picture (runs/10/layout_eco.png, from scripts/layout_picture.tcl).
 
 The ECO's sign-off gives SIGNOFF PASS for signoff/teaberry_eco.toml: 30 checks passed, and antenna, rebuilt, levels
 and record do not apply (the run recorded its figures with --record). scripts/check_banned.tcl finds no banned cell.
