@@ -191,6 +191,7 @@ existed. Each was worked through the design as it stood, and where it held, the 
        their Liberty power, run 06's grid missed at the worst offsets (3.08% on VDD, 2.77% on VSS) at the exponent
        register file on the west edge. The M8 straps now run at the band's 1.92 um on a 6.48 um pitch over the whole
        core.
-     - flow/ir_offsets.tcl on run 08's placement: worst 2.16% on VDD and 2.04% on VSS over 25 offsets a rail. On the
-       routed databases of run 10, with every SRAM at 4 mW: 2.37% and 2.24% on the frozen database, passing, and
-       2.55% and 2.47% on the kit update's ECO, open on VDD (signoff/pending, ``ir_bump_offsets``).
+     - flow/ir_offsets.tcl on run 08's placement: worst 2.16% on VDD and 2.04% on VSS over 25 offsets a rail. These
+       sweeps counted the SRAMs at half their power or less, because PSM leaves the macros' Liberty power out at the
+       slow corner and the script set only the difference. With the whole 4 mW on the routed databases of run 10, the
+       offsets tried give up to 3.90% on VDD and 2.70% on VSS: open (signoff/pending, ``ir_bump_offsets``).

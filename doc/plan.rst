@@ -599,12 +599,16 @@ narrower M8 straps above the accumulator band. Carrying the band's M8 pattern (1
 whole core brought the worst offsets to 2.20% and 2.07% in a trial outside the flow, and flow/pdn.tcl builds that grid
 from run 08 on.
 
-The sweep ran on the placed database up to run 09, which gave 2.17% on VDD and 2.05% on VSS there. On run 09's
-routed database the same settings give 230 mW in all instead of 70 mW on its placed one (run 10), and the register
-files' Liberty power reads 5.86 mW instead of less than 4 mW. The difference at placement was not traced further.
-The sweep therefore runs on the routed database, which holds the clock tree and the repairs, and takes every SRAM at
-the requirement's 4 mW. At the anchored alignment it reads 2.34% on VDD where sign-off, with the workload's power,
-reads 1.85%, so it is the more pessimistic of the two. The Liberty-power variant is still run and listed as a miss.
+The sweep runs on the routed database, which holds the clock tree and the repairs, with every SRAM at the
+requirement's 4 mW, set as the SRAM's whole power. PSM leaves the macros' Liberty power out at the slow corner, and
+up to run 10 the script set only the difference to it, so the SRAMs counted for half their power or less. The
+figures above and run 09's 2.17% and 2.05% on its placed database rest on that and are void. With the whole 4 mW, the
+offsets tried on the routed databases of runs 09 and 10 give up to 3.90% on VDD and 2.70% on VSS, at the exponent
+register file on the west edge (run 10's record). At the anchored alignment this sweep reads 2.46% on VDD where
+sign-off, with the workload's power at TT, reads 1.85%; the two differ in the logic's activity, the corner and the
+feed points. The floorplan estimate (flow/ir_estimate.tcl) made the same call, so its figures above undercount the
+SRAMs too. The limit at every offset is open. The variant with each SRAM at its Liberty power where that is higher (5.86 mW for the
+register files on a routed database) is still run and listed as a miss.
 
 The sign-off run analyses the drop at the anchored alignment, fed at points 4 um apart along the centre line of each
 M9 strap under a pad. scripts/bump_sources.tcl writes these points into signoff/teaberry.toml from the placed database,

@@ -3,9 +3,10 @@ set bump_pitch 50.0
 set bump_pad 16.0
 
 # Each SRAM draws the given power, or its Liberty power where that is higher
-# unless exactly is set. PSM adds the power set here to Liberty's, so only the
-# difference is set. The SRAMs whose Liberty power is above the given power are
-# returned.
+# unless exactly is set. PSM leaves the macros' Liberty power out at the slow
+# corner (its total on runs 09 and 10 was the logic's power and the difference
+# set here), so the whole figure is set. The SRAMs whose Liberty power is above
+# the given power are returned.
 proc set_sram_power {corner power {exactly 0}} {
   set block [ord::get_db_block]
   set above {}
@@ -14,8 +15,7 @@ proc set_sram_power {corner power {exactly 0}} {
       continue
     }
     set liberty_power [lindex [sta::instance_power [get_cells [$inst getName]] [sta::find_scene $corner]] 3]
-    set difference [expr {$power - $liberty_power}]
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$exactly ? $difference : max(0.0, $difference)}]
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$exactly ? $power : max($power, $liberty_power)}]
     if {$liberty_power > $power} {
       lappend above [list [$inst getName] $liberty_power]
     }

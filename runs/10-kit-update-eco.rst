@@ -11,8 +11,8 @@ are in runs/10/, with the ECO database's layout picture (runs/10/layout_eco.png,
 
 The ECO's sign-off gives SIGNOFF PASS for signoff/teaberry_eco.toml: 30 checks passed, and antenna, rebuilt, levels
 and record do not apply (the run recorded its figures with --record). scripts/check_banned.tcl finds no banned cell.
-Every own check passes on the ECO database except the IR drop at every bump offset, which misses by 0.05 points on
-VDD and stays open (below).
+Every own check passes on the ECO database except the IR drop at every bump offset, which is open on the frozen
+database too (below).
 
 Banned cells and their replacements
 -----------------------------------
@@ -159,22 +159,22 @@ Own checks on the ECO database
    * - clock report (scripts/clock_report.tcl)
      - clk skew 78.7 ps at SS and 49.5 ps at FF, mean insertion 361.4 and 213.6 ps; worst port group ``wgt_*`` +24.6 ps
    * - IR at every bump offset, SRAMs at 4 mW
-     - 2.55% VDD (offset 40, 0 um), 2.47% VSS: open (``ir_bump_offsets``)
+     - open (``ir_bump_offsets``, below)
    * - IR at every bump offset, SRAMs at their Liberty power where higher
-     - 2.63% VDD, 2.73% VSS (listed, ``ir_sram_liberty_power``)
+     - open (listed, ``ir_sram_liberty_power``)
 
 IR at the bump offsets
 ----------------------
 
 Up to run 09 flow/ir_offsets.tcl ran on the placed database, with each SRAM at 4 mW or at its Liberty power where that
-is higher. On the placed database only the exponent register file's Liberty power (5.87 mW) was above 4 mW. On a routed
-database all eleven register files read 5.86 mW, and the same sweep misses the 2.5% limit on both databases:
+is higher. On a routed database all eleven register files read 5.86 mW, and the sweep was moved to the routed database
+with every SRAM at 4 mW (c10cd97). Its first figures on the routed databases were these:
 
 .. list-table::
    :header-rows: 1
 
    * - database
-     - SRAMs at 4 mW (the requirement)
+     - SRAMs at 4 mW
      - SRAMs at Liberty power where higher
    * - run 09, placed
      - not run
@@ -186,9 +186,50 @@ database all eleven register files read 5.86 mW, and the same sweep misses the 2
      - 2.55% VDD, 2.47% VSS
      - 2.63% VDD, 2.73% VSS
 
-The requirement takes 4 mW per SRAM, as sign-off's own drop analysis does, so the sweep now runs on the routed
-database with every SRAM at 4 mW. The Liberty-power sweep stays in ``make signoff`` as a listed miss. The fakeram views'
-power is not a measured figure.
+None of them holds. The script set each SRAM's power as the difference between the figure wanted and its Liberty
+power, on the understanding that PSM adds its own Liberty power. At the slow corner PSM leaves the macros' Liberty
+power out: its total was 137 mW on run 09's routed database, where the logic alone draws 153.5 mW and the SRAMs at
+4 mW would add 60 mW, and 68.3 mW on the placed one with 38 mW of logic. flow/ir_bumps.tcl now sets each SRAM's whole
+power. With that change, PSM's total is 214 mW (run 09) and 225 mW (run 10), and the offsets tried give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - offset (um)
+     - VDD
+     - VSS
+   * - run 09, routed
+     - 0, 0
+     - 2.46%
+     - 2.66%
+   * - run 09, routed
+     - 40, 0
+     - 3.74%
+     - 2.68%
+   * - run 09, routed
+     - 40, 20
+     - 3.90%
+     - 2.55%
+   * - run 10 ECO
+     - 0, 0
+     - 2.55%
+     - 2.68%
+   * - run 10 ECO
+     - 40, 0
+     - 3.79%
+     - 2.70%
+
+The worst VDD point is the exponent register file on the west edge, and the worst VSS point the accumulators of the
+last column. The full sweep with the corrected script has not run. These figures take the logic at an input activity
+of 0.2 at the slow corner, which is more than the workload draws: at the anchored offset they read 2.46% and 2.55% on
+VDD where sign-off, with the workload's power at TT, reads 1.85% and 1.86%. The IR drop at every bump offset is
+therefore open on both databases (signoff/pending, ``ir_bump_offsets``).
+
+A sweep with the workload's own activity was tried outside the flow: the ``workload`` test on the ECO's netlist in
+Verilator, written as SAIF and read by OpenSTA (97.5% of cell pins annotated). It gave 108.5 mW at TT against
+sign-off's 169.3 mW, and 1.12% on VDD at the anchored offset against sign-off's 1.86%. The cause of the gap was not
+found, so it was not adopted.
 
 Hand-off views
 --------------
@@ -207,10 +248,9 @@ Failed or unchecked
 - The ECO database was built at f9a4b00, before the supply connection of the repair's cells moved ahead of detailed
   routing, so its route stage routed 739 nets a second time. The release build uses the later script.
 - Keeping the routing of the 47% of signal nets that no changed cell touches was not tried.
-- The IR drop at every bump offset misses on the ECO database: 2.55% on VDD at offset 40, 0 um, against 2.5%, with the
-  sweep's vectorless power (242 mW, against the workload's 169.3 mW). One attempt was started and stopped: power
-  recovery in the ECO after its repair (``repair_timing -recover_power 100 -setup_margin 10``) had resized 3,142
-  cells with no change in cell area after 19,400 iterations and 13 minutes, on a path to well over the ECO's hour,
-  so it was taken out again before detailed routing.
+- The IR drop at every bump offset misses on both databases (above). One attempt on the ECO was started and stopped:
+  power recovery after its repair (``repair_timing -recover_power 100 -setup_margin 10``) had resized 3,142 cells with
+  no change in cell area after 19,400 iterations and 13 minutes, on a path to well over the ECO's hour, so it was
+  taken out again before detailed routing. It aimed at the 0.05-point miss that the faulty sweep showed.
 - ``make signoff`` has not yet run from a clean checkout with the ECO in it, and ``signoff run --release`` was not run
   on either database.

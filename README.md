@@ -10,13 +10,15 @@ activations, and faults are reported on a port in the safety island's clock doma
 
 ## Status
 
-The frozen design is **signed off**: run 09, `make signoff` on a clean checkout of commit cf76dba (RTL of 51b0d9b),
-gives SIGNOFF PASS for signoff/teaberry.toml with 29 checks passed (runs/09-clean-closure.rst).
+The frozen design passes sign-off but is **not signed off** as a whole: run 09, `make signoff` on a clean checkout of
+commit cf76dba (RTL of 51b0d9b), gives SIGNOFF PASS for signoff/teaberry.toml with 29 checks passed
+(runs/09-clean-closure.rst), but the project's own IR sweep across bump offsets is now found to miss. Its earlier
+passes left the SRAMs' power out (below).
 
-The kit update's ECO on run 09's database passes sign-off but is **not signed off** as a whole: run 10, `make eco` at
-f9a4b00 with its sign-off and own checks from the scripts up to c10cd97, gives SIGNOFF PASS for
+The kit update's ECO on run 09's database passes sign-off but is **not signed off** as a whole either: run 10, `make
+eco` at f9a4b00 with its sign-off and own checks from the scripts up to c10cd97, gives SIGNOFF PASS for
 signoff/teaberry_eco.toml with 30 checks passed and no banned cell, and meets every target under the new RC except the
-project's own IR sweep across bump offsets, which misses by 0.05 points on VDD (runs/10-kit-update-eco.rst).
+same IR sweep (runs/10-kit-update-eco.rst).
 
 Release 1.0 is **not yet made**: `make signoff` now builds the frozen block, its ECO and both sets of hand-off views in
 one run, but that run has not yet completed from a clean checkout, and `signoff run --release` has not run on either
@@ -39,7 +41,7 @@ configuration. The figures below come from sign-off's own extraction in the runs
 | routing | signals on M1 to M7, no overflow, no DRC marker | 518,898 um; 0 router markers; DRC deck 0 | 525,190 um; 0 router markers; DRC deck 0 |
 | LVS | clean | passed (metal traced to the cells' pins; the kit has no LVS deck) | passed, as frozen |
 | power | on the workload | 167.7 mW at TT | 169.3 mW at TT |
-| static IR drop | 2.5% per rail at every bump offset, 4 mW per SRAM | sign-off at the anchored bumps VDD 1.85%, VSS 1.84%; worst offset, routed, VDD 2.37%, VSS 2.24% (run 10's sweep) | anchored VDD 1.86%, VSS 1.84%; worst offset **VDD 2.55%**, VSS 2.47% (open) |
+| static IR drop | 2.5% per rail at every bump offset, 4 mW per SRAM | sign-off at the anchored bumps VDD 1.85%, VSS 1.84%; bump offsets **up to 3.90% VDD, 2.68% VSS** (3 offsets, open) | anchored VDD 1.86%, VSS 1.84%; bump offsets **up to 3.79% VDD, 2.70% VSS** (2 offsets, open) |
 | size | 100,000 cells at most (the specification's planned size at C = 4, see "Size") | 100,036 cells after synthesis | the frozen synthesized netlist, proved equivalent |
 | scan | 15 core chains and one safety chain, no mixed domains | 16 chains of 33 to 1,209 flip-flops, all flushed in the shift simulation | all 16 flushed |
 | reset | no control output unknown after reset (four-state) | RTL and routed netlist: the 6 control outputs known | routed netlist: the 6 control outputs known |
@@ -51,15 +53,18 @@ The hand-off views' arcs against the block's own STA are in doc/integration.rst 
 
 ## Open items
 
-- **IR drop at every bump offset on the ECO database** (signoff/pending, `ir_bump_offsets`): 2.55% on VDD at offset
-  40, 0 um, against 2.5%, with every SRAM at 4 mW and the logic at an input activity of 0.2 at the slow corner. The
-  update's larger drives add 12 mW to the sweep's 230 mW. Sign-off's own drop at the anchored bumps, with the
-  workload's power, is 1.86%. The frozen routed database gives 2.37%. One attempt, power recovery in the ECO, was
-  stopped as too slow for what it changed (runs/10-kit-update-eco.rst).
-- **IR with the SRAMs at their Liberty power** (`ir_sram_liberty_power`, listed): the fakeram views read 5.86 mW each
-  on a routed database, against the requirement's 4 mW, and the sweep then gives up to 2.58% (frozen) and 2.73% (ECO).
-  Up to run 09 the sweep ran on the placed database, where it gave 2.17% and 2.05%; doc/plan.rst ("Power") explains
-  the change.
+- **IR drop at every bump offset** (signoff/pending, `ir_bump_offsets`), on both databases. Up to run 10 the sweep
+  (flow/ir_offsets.tcl) set each SRAM's power as a difference to its Liberty power, but PSM leaves the macros' Liberty
+  power out at the slow corner, so the SRAMs counted for half their power or less: its total was 137 mW on run 09's
+  routed database where the logic alone draws 153.5 mW, and 68.3 mW on the placed one with 38 mW of logic. Its passes (2.17% on the placed database, 2.37% routed) and the ECO's
+  2.55% are void. With each SRAM set to the whole 4 mW, the logic at an input activity of 0.2 and the slow corner,
+  the worst offsets tried give 3.90% on VDD and 2.68% on VSS (run 09, 3 offsets) and 3.79% and 2.70% (run 10's ECO,
+  2 offsets), at the exponent register file on the west edge. The full sweep with the corrected script has not run.
+  Sign-off's own drop at the anchored bumps, with the workload's power, is 1.85% and 1.86%. A trial sweep with the
+  workload's own gate-level activity did not match sign-off's power (108.5 mW against 169.3 mW at TT) and was not
+  adopted. Power recovery in the ECO was tried and stopped as too slow for what it changed.
+- **IR with the SRAMs at their Liberty power** (`ir_sram_liberty_power`, listed): the register files read 5.86 mW each
+  on a routed database, above the requirement's 4 mW, so this variant gives more than the 4 mW sweep.
 - **`scan_out` after reset** (`reset_scan_out`, listed): in the routed netlists 12 of the 16 `scan_out` bits are
   unknown after reset, because their chains end on flip-flops without reset. The RTL ties `scan_out` to 0, so only the
   netlist shows it. In func mode `scan_out` carries no meaning.
