@@ -110,8 +110,9 @@ existed. Each was worked through the design as it stood, and where it held, the 
        made on the first floorplan.
      - The IR estimate on the floorplan (flow/ir_estimate.tcl): 1.84% on VDD and 2.11% on VSS (run 02). Sign-off's ir
        check on the routed block, at the anchored bumps with the workload's power: 1.85% on VDD and 1.84% on VSS
-       (run 08). At every bump offset across one pitch (flow/ir_offsets.tcl), the worst is 2.16% on VDD and 2.04% on
-       VSS (run 08). Run 09, signed off: 1.85% and 1.84% at the anchored bumps, 2.17% and 2.05% at the worst offset.
+       (run 08). Run 09: 1.85% and 1.84% at the anchored bumps. The sweep across bump offsets is open (R20): its
+       figures up to run 10 counted the SRAMs at half their power or less, and with the whole 4 mW the offsets tried
+       give up to 3.90% on VDD.
    * - R12
      - At C = 5 a row is 160 bits, two result beats, so a P = 1 tile drains in 512 cycles against 257 for its issue. The
        weight tile needs two 256-bit words, and there are 17 SRAMs.

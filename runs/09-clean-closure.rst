@@ -222,3 +222,7 @@ Not done in this run
 - The first flip-flops of the scan chains sit furthest from the mean clock arrival that the ``scan_in`` budgets count
   from, and they hold the worst hold slack (+0.8 ps at FF, ``scan_in[4]``). No margin was set aside for them beyond
   the repairs' own.
+
+Note added after run 10: the IR sweep's figures above (2.17% and 2.05%) are void. At the slow corner PSM leaves the
+SRAMs' Liberty power out, and flow/ir_offsets.tcl set only the difference to 4 mW, so the SRAMs counted for about half
+their power (PSM's total 68.3 mW with 38 mW of logic). Run 10's record gives the figures with the whole 4 mW.
