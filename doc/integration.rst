@@ -63,22 +63,22 @@ update's ECO keeps the clock tree, and its larger drives and raised wire capacit
      - SS
      - 355.8 ps
      - 78.8 ps
-     - 09
+     - 12, as 09
    * - ``clk``
      - FF
      - 210.8 ps
      - 50.9 ps
-     - 09
+     - 12, as 09
    * - ``clk``
      - SS
      - 361.4 ps
      - 78.7 ps
-     - 10 (ECO)
+     - 12 (ECO), as 10
    * - ``clk``
      - FF
      - 213.6 ps
      - 49.5 ps
-     - 10 (ECO)
+     - 12 (ECO), as 10
 
 Timing views
 ------------
@@ -91,7 +91,7 @@ updated kit takes the ECO's views, since the frozen database holds cells that th
 Each timing model is written in a session of its own, from constraints/teaberry_model.sdc, which are the flow's
 constraints without a driving cell on the clock ports, so that the model's arcs start at the clock pin. ``make views``
 then sets a few of the model's arcs beside the block's own STA at the same corner (scripts/compare_views.tcl, in
-arcs_slow.txt and arcs_fast.txt beside the views). The figures below are from run 10, in ps, with the block's STA
+arcs_slow.txt and arcs_fast.txt beside the views). The figures below are from run 12 (release 1.0), in ps, with the block's STA
 without derates, as the models are written.
 
 .. list-table::
@@ -107,14 +107,14 @@ without derates, as the models are written.
      - ``res_tvalid`` clock-to-output, max
      - 623.0
      - 627.0
-     - 591.4
+     - 591.3
      - 595.3
    * - slow
      - ``res_tvalid`` clock-to-output, min
      - 616.8
      - 496.6
      - 587.5
-     - 474.9
+     - 474.8
    * - slow
      - ``act_*`` input setup (``act_tvalid``)
      - -2.2
@@ -125,8 +125,8 @@ without derates, as the models are written.
      - ``wgt_*`` input setup (``wgt_tvalid``)
      - 164.1
      - 162.6
-     - 161.1
-     - 159.8
+     - 161.5
+     - 160.3
    * - fast
      - ``res_tvalid`` clock-to-output, max
      - 370.2
@@ -157,7 +157,7 @@ The models have these known limits:
 - The clock-to-output arcs carry the maximum path only. Hold at the receivers of the outputs must be checked with
   the difference in the table taken off the model's minimum, or flat.
 - The models carry no on-chip variation derate. Against the derated block the input setup arcs are 29 to 37 ps short
-  at the slow corner and the hold arcs 8 ps short at the fast corner (run 10).
+  at the slow corner and the hold arcs 8 ps short at the fast corner (runs 10 and 12).
 - The data inputs keep their BUFx2 driving cell of the port budgets.
 
 Host rules
@@ -179,7 +179,7 @@ with a VDD row and a VSS row over the accumulator band on the south edge, and th
 west SRAM column (Teaberry-CMU specification, "Power"). The block takes 2.5% of the supply per rail in static IR drop,
 measured from its M9 straps at those bumps, and the chip's grid above M9 adds its own drop on top. On the workload at
 TT the block's own drop is 1.86% at the anchored bumps with each SRAM 4 mW above its Liberty power, and at most 1.46%
-at any offset of the bump grid with each SRAM at 4 mW (run 11). With the SRAMs at the higher figure, offsets that put
+at any offset of the bump grid with each SRAM at 4 mW (runs 11 and 12). With the SRAMs at the higher figure, offsets that put
 the nearest VDD pad column 30 to 40 um east of the west SRAM column reach 3.10%, so a chip whose bumps meet a tile
 there must allow for that drop at the exponent register file or add a feed over the block's west edge. The process monitor sits in the northeast keep-out, which holds no cell and no
 wire below M6. Pins: streams, ``clk``, ``rst_n``, ``scan_en`` and ``scan_in`` on the west edge; results and ``scan_out``

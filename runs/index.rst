@@ -4,8 +4,8 @@ Runs
 Each run that decided something has a record beside this table. Slack is at the slow corner (SS, 0.63 V, 100 C) with
 placement parasitics, 5% derates and 28 ps of setup uncertainty, on the flow's constraints (``scan_en`` free) unless
 the record says otherwise. Hold, overflow at global routing and DRC come with the clock tree and routing, which run 07
-is the first to reach. The figures of runs 08 to 10 come from sign-off's extracted parasitics, run 10's under the kit
-update's raised capacitance.
+is the first to reach. The figures of runs 08 to 12 come from sign-off's extracted parasitics, the ECO's (runs 10
+and 12) under the kit update's raised capacitance.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,12 @@ update's raised capacitance.
      - 0
      - 0 (router); deck 0
      - 14,543
+   * - 12 release 1.0, ECO part, resumed on the same build
+     - 51b0d9b (scripts 00274ee)
+     - kit update ECO and its release sign-off run under the new RC, SIGNOFF PASS; v1.0
+     - func +25.6 (SS)
+     - 0
+     - func and shift +25.8 (SS), +4.0 (FF)
+     - 0
+     - 0 (router); deck 0
+     - 15,375

@@ -10,49 +10,47 @@ activations, and faults are reported on a port in the safety island's clock doma
 
 ## Status
 
-Neither database is signed off as a whole yet. Both give SIGNOFF PASS, and the project's own checks pass on both
-except two that are listed in signoff/pending with their cause: `scan_out` is partly unknown after reset in the
-routed netlists, and the IR drop at some bump offsets exceeds the limit when each SRAM is counted 4 mW above its
-Liberty power, as sign-off counts it, rather than at the requirement's 4 mW.
+Release 1.0 is commit 00274ee, tagged v1.0. Run 12 built it on a clean checkout: `make signoff NUM_CORES=14
+RELEASE=1` rebuilt the frozen database bit-identical to run 09's, and then, in a second piece after a stop, the kit
+update's ECO and its checks, with the commands and settings that `make signoff` uses (runs/12-release-1.0.rst). Both
+`signoff run --release` runs give SIGNOFF PASS: signoff/teaberry.toml with 30 checks passed and
+signoff/teaberry_eco.toml with 31, each with its record check (20 of 20 figures within 2% of runs/signoff.csv). The
+ECO database has no banned cell and meets every target under the new RC.
 
-The frozen design is run 09: `make signoff` on a clean checkout of commit cf76dba (RTL of 51b0d9b) gives SIGNOFF PASS
-for signoff/teaberry.toml with 29 checks passed (runs/09-clean-closure.rst). The kit update's ECO on its database is
-run 10: `make eco` at f9a4b00, with its sign-off and own checks from the scripts up to c10cd97, gives SIGNOFF PASS for
-signoff/teaberry_eco.toml with 30 checks passed and no banned cell, and meets every target under the new RC
-(runs/10-kit-update-eco.rst). The IR drop at every bump offset on both databases is run 11, at 39d1137
-(runs/11-ir-offsets.rst).
+The design is **not signed off as a whole**: the project's own checks pass on both databases except two that are
+listed in signoff/pending with their cause. `scan_out` is partly unknown after reset in the routed netlists, and the
+IR drop at some bump offsets exceeds the limit when each SRAM is counted 4 mW above its Liberty power, as sign-off
+counts it, rather than at the requirement's 4 mW.
 
-Release 1.0 is **not yet made**. Run 12 is `make signoff NUM_CORES=14 RELEASE=1` on a clean checkout of commit
-00274ee (runs/12-release-1.0.rst). It rebuilt the frozen database bit-identical to run 09's, and the frozen
-configuration's `signoff run signoff/teaberry.toml --release` gives SIGNOFF PASS with 30 checks passed, the record
-check among them. The run was stopped during the kit update's ECO, so the ECO configuration's release run is still to
-come, and v1.0 is not tagged. The figures below come from sign-off's own extraction in the runs named; the frozen
-column is the same for runs 09 and 12.
+The frozen column is run 12's, whose figures equal run 09's (`make signoff` on a clean checkout of cf76dba, RTL of
+51b0d9b; runs/09-clean-closure.rst). The ECO column is run 12's; run 10, the first ECO at f9a4b00, is within 2 ps
+of it in every mode and corner (runs/10-kit-update-eco.rst). The IR drop at every bump offset is run 12's, with the
+sweep of run 11 (runs/11-ir-offsets.rst). The figures come from sign-off's own extraction.
 
-| target | specification | frozen database (runs 09 and 12) | kit update ECO (run 10, new RC) |
+| target | specification | frozen database (run 12, as run 09) | kit update ECO (run 12, new RC) |
 |---|---|---|---|
-| core clock | 1.06 GHz (943 ps) at SS, 0.63 V, 100 C | func WNS +30.3 ps, TNS 0; TT +157.0 ps, FF +222.6 ps | func WNS +23.9 ps, TNS 0; TT +152.0 ps, FF +210.0 ps |
-| hold | no miss at SS, TT or FF | +20.9 ps SS, +7.9 ps TT, +0.8 ps FF, func and shift | +26.0 ps SS, +12.3 ps TT, +4.8 ps FF, func and shift |
+| core clock | 1.06 GHz (943 ps) at SS, 0.63 V, 100 C | func WNS +30.3 ps, TNS 0; TT +157.0 ps, FF +222.6 ps | func WNS +25.6 ps, TNS 0; TT +152.0 ps, FF +209.2 ps |
+| hold | no miss at SS, TT or FF | +20.9 ps SS, +7.9 ps TT, +0.8 ps FF, func and shift | +25.8 ps SS, +12.3 ps TT, +4.0 ps FF, func and shift |
 | safety clock | 250 MHz, asynchronous | setup met | setup met |
 | scan shift mode | no miss | setup +627 ps (SS); hold as func | setup +612 ps (SS); hold as func |
-| transition | 0.32 ns on data pins, 60 ps on clock pins at TT | worst 0.274 ns (SS); clock 34.5 ps | worst 0.276 ns (SS); clock 35.2 ps |
-| clock tree | port registers within 47 ps of the mean arrival | clk skew 78.8 ps (SS), 50.9 ps (FF), mean 355.8 ps (SS); worst group `wgt_*` +22.2 ps | clk skew 78.7 ps (SS), 49.5 ps (FF), mean 361.4 ps (SS); worst group `wgt_*` +24.6 ps |
+| transition | 0.32 ns on data pins, 60 ps on clock pins at TT | worst 0.274 ns (SS); clock 34.5 ps | worst 0.276 ns (SS); clock 35.1 ps |
+| clock tree | port registers within 47 ps of the mean arrival | clk skew 78.8 ps (SS), 50.9 ps (FF), mean 355.8 ps (SS); worst group `wgt_*` +22.2 ps | clk skew 78.7 ps (SS), 49.5 ps (FF), mean 361.4 ps (SS); worst group `wgt_*` +24.7 ps |
 | throughput | a 256-row pass in 257 cycles | 257.0 cycles (`FIGURE pass_cycles`) | 257 cycles (sign-off's bench run) |
 | latency | accumulator read to result port at most 14 cycles | 12 to 14, asserted in every bench run | as frozen |
 | SLVT share | at most 25% of cells | 11.41% of 111,492 cells | 11.30% of 114,160 cells |
 | outline | rectangle 1.5:1, utilization 53%, die 40,300 to 40,900 um2 | die 247.10 x 164.16 um (40,565 um2, 1.505:1), 53.45% placed, 57.3% routed | same outline; 59.45% routed |
 | keep-out | northeast, no cells, no routing below M6 | 0 cells, 0 routed shapes below M6 | 0 cells, 0 routed shapes below M6 |
 | pin edges | streams west, results east, safety port north west of the keep-out | 417 of 417 ports | 417 of 417; sign-off's frozen check: 0 port, pin, pin order or outline changes |
-| routing | signals on M1 to M7, no overflow, no DRC marker | 518,898 um; 0 router markers; DRC deck 0 | 525,190 um; 0 router markers; DRC deck 0 |
+| routing | signals on M1 to M7, no overflow, no DRC marker | 518,898 um; 0 router markers; DRC deck 0 | 525,198 um; 0 router markers; DRC deck 0 |
 | LVS | clean | passed (metal traced to the cells' pins; the kit has no LVS deck) | passed, as frozen |
 | power | on the workload | 167.7 mW at TT | 169.3 mW at TT |
-| static IR drop | 2.5% per rail at every bump offset, 4 mW per SRAM | sign-off at the anchored bumps VDD 1.85%, VSS 1.84% (each SRAM 4 mW above its Liberty power); every bump offset 1.46% VDD, 1.44% VSS (run 11) | anchored VDD 1.86%, VSS 1.84%; every bump offset 1.46% VDD, 1.45% VSS (run 11) |
+| static IR drop | 2.5% per rail at every bump offset, 4 mW per SRAM | sign-off at the anchored bumps VDD 1.85%, VSS 1.84% (each SRAM 4 mW above its Liberty power); every bump offset 1.46% VDD, 1.44% VSS | anchored VDD 1.86%, VSS 1.84%; every bump offset 1.46% VDD, 1.45% VSS |
 | size | 100,000 cells at most (the specification's planned size at C = 4, see "Size") | 100,036 cells after synthesis | the frozen synthesized netlist, proved equivalent |
 | scan | 15 core chains and one safety chain, no mixed domains | 16 chains of 33 to 1,209 flip-flops, all flushed in the shift simulation | all 16 flushed |
 | reset | no control output unknown after reset (four-state) | RTL and routed netlist: the 6 control outputs known | routed netlist: the 6 control outputs known |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | passed (same RTL) |
 | coverage | 90% of lines and branches | 100% lines, 99.3% branches | as frozen |
-| kit update | no banned cell, every target met under the new RC | not applicable | 0 banned cells; 36,621 replaced; 2,678 cells added, 10 removed, 36,944 resized, 14,431 moved, 85,736 nets routed again |
+| kit update | no banned cell, every target met under the new RC | not applicable | 0 banned cells; 36,621 replaced; 2,678 cells added, 10 removed, 36,944 resized, 14,431 moved, 85,735 nets routed again |
 
 The hand-off views' arcs against the block's own STA are in doc/integration.rst ("Timing views").
 
@@ -61,13 +59,13 @@ The hand-off views' arcs against the block's own STA are in doc/integration.rst 
 - **IR at the bump offsets with the SRAMs as sign-off counts them** (`ir_offsets_sram_liberty`, listed): with each
   SRAM 4 mW above its Liberty power (9.84 mW for the exponent register file, against the requirement's 4 mW), the
   worst offsets give 3.10% on VDD and 2.89% on VSS on both databases, at the exponent register
-  file on the west edge (run 11). Closing it needs a denser grid or a pad column over the west SRAM column, a change to
+  file on the west edge (runs 11 and 12). Closing it needs a denser grid or a pad column over the west SRAM column, a change to
   the frozen floorplan and grid.
 - **`scan_out` after reset** (`reset_scan_out`, listed): in the routed netlists 12 of the 16 `scan_out` bits are
   unknown after reset, because their chains end on flip-flops without reset. The RTL ties `scan_out` to 0, so only the
   netlist shows it. In func mode `scan_out` carries no meaning.
-- **Release 1.0**: the frozen configuration's `signoff run --release` passes on run 12's clean-checkout build; the
-  ECO on that build, the ECO configuration's `signoff run --release`, its own checks and views are still to run.
+- **Release 1.0's `make signoff` ran in two pieces**: run 12 was stopped after the ECO's cell replacement and resumed
+  on the same clean build with the ECO part's commands; no single uninterrupted `make signoff` of 00274ee has run.
 - Known limitation of this release: a fourth read-back request between the first and last weight beats of one tile
   hangs the weight stream for good (Teaberry-CMU interface, "Configuration packet"). The host must keep to three.
 - The timing views' clock-to-output arcs carry the longest path only: at the fast corner the ECO's model reads
@@ -75,8 +73,8 @@ The hand-off views' arcs against the block's own STA are in doc/integration.rst 
   be checked flat or with that difference taken off (doc/integration.rst).
 - Hold at FF is +0.8 ps on the frozen database, on the first flip-flop of a scan chain behind its `scan_in` port.
 - The route stage's cell move for abutting pairs under M1 markers and its retry after a pin without an access point
-  have not yet run on this block. Its delay cells at hold endpoints and its marker clearing ran in the ECO of run 12's
-  first attempt and found nothing to do (runs/12/eco_stage.txt); that attempt's database was lost before sign-off.
+  have not yet run on this block. Its delay cells at hold endpoints and its marker clearing ran in run 12's ECO and
+  found nothing to do (runs/12/eco_stage.txt).
 
 ## RTL freeze
 
@@ -136,8 +134,8 @@ routed netlist, hand-off views) and, once the sign-off run is done, the IR drop 
 the kit update's ECO in build/eco, then the ECO's whole `signoff` run beside the same checks on its database. Both sign-off runs record their figures in
 runs/signoff.csv; with `RELEASE=1` they apply the release bars and compare their figures with that record instead. Checks with a row in signoff/pending run and count as open.
 It runs outside CI, on 14 threads. In run 12 the flow alone took 3 h 16 min on one machine and 2 h 3 min on another
-of the same kind, the frozen database's part 68.5 min and 42 min, and the ECO stage 76 min on the faster machine;
-the ECO database's part has not yet been timed.
+of the same kind, the frozen database's part 68.5 min and 42 min, and `make eco` 2 h 30 min and the ECO
+database's part 76 min on the slower one (the ECO stage took 76 min on the faster machine).
 
 `bash scripts/reset_gate_xsim.sh DATABASE` runs the four-state reset bench on the netlist of a database in Icarus, with
 cell models from the slow-corner Liberty. Their flip-flops load D only on a rise from a known low clock (or from the
