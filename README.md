@@ -124,8 +124,9 @@ with its bad-input copy. The design is one level, so flat timing across a hierar
 block without the timing- and routability-driven modes (which alone took 33 minutes), because its checks read
 structure and location only; timing is judged on `make signoff`'s placement. The sequence took 14.7 minutes through
 `bash .ci/run` with an empty HOME on a clean checkout of 00274ee, while the synthesis of a flow run shared the machine,
-and 22.3 minutes on one of ac28b12 on a machine of the same kind whose flow runs took 1.6 times as long (run 12); there
-the flow through global placement took 834 s of it, and the sequence was over its 20-minute aim.
+and 22.3 minutes on one of ac28b12 and 22.1 minutes on one of e3d69f7 on a machine of the same kind whose flow runs
+took 1.6 times as long (run 12); there the flow through global placement took 834 s and 757 s of it, and the sequence
+was over its 20-minute aim.
 
 `make signoff` builds the block from synthesis to GDS in build/teaberry and then runs scripts/signoff.sh: the whole
 `signoff` run of the frozen database beside the project's own checks on it (floorplan, keep-out and scan targets,
