@@ -22,5 +22,6 @@ here signed them off with ``signoff run --release``.
      - not yet released
      - RTL 1.1: a read-back request that would hang the weight stream is dropped and counted, and ``scan_out`` is
        gated with ``scan_en``. A functional ECO on release 1.0's kit-update database.
-     - Not yet signed off. In run 13 the patch is placed and proved equivalent to RTL 1.1, and its detailed routing
-       had not converged when the run was stopped.
+     - Not yet signed off. In run 13 the patch is placed and proved equivalent to RTL 1.1; its detailed routing with
+       the untouched wires kept did not converge in runs 13 and 14 (run 14: 1,585 router markers after the router's
+       last iteration, where the new cells are crowded).

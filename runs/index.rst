@@ -145,3 +145,12 @@ and 12) under the kit update's raised capacitance.
      -
      - 3,248 router violations after the first iteration (5,425 with crossing nets rerouted)
      -
+   * - 14 release 1.1, the ECO's routing with untouched wires kept, to the router's last iteration
+     - 1.1 (7805b50)
+     - detailed route and one repair round; the count stops falling, stopped in the second round
+     - not timed by sign-off
+     -
+     -
+     -
+     - 1,585 router markers after the first route, 2,425 after round 1, crowded at the new cells
+     -

@@ -15,8 +15,9 @@ the weight stream and counts it in the next read-back word, and every `scan_out`
 bench, the model and CI pass on RTL 1.1 (CI at bfd210f and e56e644: 13 of 13 steps), and the read-back runs hang on release 1.0's
 RTL. RTL 1.1 is applied as a functional ECO on release 1.0's kit-update database (`make fix`, 196 cells added and 16
 removed). Placed and before routing, the patch passes sign-off's equiv, rtl, structure, crossings and gatesim checks
-and the project's scan, reset, SLVT and floorplan checks, but its routing did not converge in run 13, so release 1.1
-has no routed database and no sign-off yet (runs/13-release-1.1-eco.rst). The figures below are release 1.0's.
+and the project's scan, reset, SLVT and floorplan checks, but its routing did not converge in runs 13 and 14, so
+release 1.1 has no routed database and no sign-off yet (runs/13-release-1.1-eco.rst, runs/14-release-1.1-routing.rst;
+run 14 is `make signoff` at 7805b50). The figures below are release 1.0's.
 
 Release 1.0 is commit 00274ee. Run 12 built it on a clean checkout: `make signoff NUM_CORES=14 RELEASE=1` rebuilt the
 frozen database bit-identical to run 09's, and then, in a second piece after a stop, the kit update's ECO and its
@@ -76,13 +77,18 @@ The hand-off views' arcs against the block's own STA are in doc/integration.rst 
   on the same clean build with the ECO part's commands; no single uninterrupted `make signoff` of 00274ee has run.
 - Release 1.0 has no read-back drop: there a fourth read-back request between the first and last weight beats of one
   tile hangs the weight stream for good (Teaberry-CMU interface, "Configuration packet").
-- **Release 1.1's ECO routing** (run 13): detailed routing works over the whole block however few nets change, at
-  about 8 min of pin access and 17 min an iteration on 14 threads (38 GB). With every untouched wire kept, the first
-  iteration left 3,248 violations, mostly shorts on M2 to M4 where the new cells stand in former filler sites under
-  kept wires. Routing the 827 nets whose M2 or M3 wires cross a new cell as well raised the count to 5,425, and was
-  reverted. Routing every net again, as the kit update does, is the next step: a probe of it read 31,431 violations
-  after the first iteration (run 12's kit update: 30,794, then 0 after eight), and -251.6 ps of setup on the global
-  route's estimate, so it needs the kit update's timing repair too.
+- **Release 1.1's ECO routing** (runs 13 and 14): detailed routing works over the whole block however few nets
+  change, at about 8 min of pin access and 17 to 26 min for each of the first iterations on 14 threads (38 GB). With
+  every untouched wire kept and the router's 20 iterations run (run 14), the count stopped falling at 1,585 markers
+  from the fourth iteration on; the route stage's repair round, which routed the 18,747 nets within 1 um of them
+  again, stopped at 2,425. The markers lie where the new cells are crowded: 45 of the 196 new cells in one 10 um
+  window whose cell area is 76% with them, in former filler sites under the kept M2 to M4 wires of the weight input
+  (runs/14/new_cell_density.txt, runs/14/router_markers.txt). Routing the 827 nets whose wires cross a new cell as
+  well raised the first iteration's count from 3,248 to 5,425 (run 13, reverted). The next attempt has to place the
+  new cells in rows with room (a probe that spread them by the cell area of 5 um bins did not: the detailed placer
+  still put most of them in windows over 65%), or route every net again with the kit update's timing repair (run
+  13's probe: 31,431 violations after the first iteration, as the kit update's 30,794, and -251.6 ps of setup on the
+  global route's estimate before repair).
 - Whether the kit update's detailed routing repeats at a fixed thread count is not known: run 12's two attempts on
   14 threads, on two machines, read 16,932 and 30,794 violations after the first iteration.
 - The timing views' shortest-path arcs are a second timing group flagged `min_delay_flag` beside each output's
@@ -97,10 +103,11 @@ The hand-off views' arcs against the block's own STA are in doc/integration.rst 
 - The unit bench of the weight input (tests/unit/wgt_input_tb.sv) covers the drop rule but runs in neither CI nor
   sign-off.
 - Hold at FF is +0.8 ps on the frozen database, on the first flip-flop of a scan chain behind its `scan_in` port.
-- The route stage's cell move for abutting pairs under M1 markers has not yet run on this block. Its retry after a
-  pin without an access point ran once, in run 13 (67 nets routed again, and the second attempt reached the pin), and
-  its delay cells at hold endpoints and marker clearing ran in run 12's ECO and found nothing to do
-  (runs/12/eco_stage.txt).
+- The route stage's cell move for abutting pairs under M1 markers ran only in run 14, on a routing that did not
+  converge (8 and 5 cells moved by one site; M1 markers 71 before, 93 after round 1), so whether it clears M1
+  markers on this block is not shown. Its retry after a pin without an access point ran four times in run 14 on
+  cells that the patch did not touch, and each rerun reached the pins (runs/14/fix_stage_route.txt). Its delay cells
+  at hold endpoints found nothing to do in run 12's ECO and in run 14.
 
 ## RTL freeze
 
@@ -129,7 +136,7 @@ its commit. CI runs coverage from the freeze on.
 | constraints/ | SDC for the func and shift modes and for the flow |
 | flow/ | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
 | signoff/ | sign-off configuration, the locked limits and the list of open items |
-| scripts/ | the project's own checks, the sign-off sequence and the CI sequence |
+| scripts/ | the project's own checks, the sign-off sequence, the CI sequence, and the counts of run records (router markers, new cells by window) |
 | eco/ | the functional ECO of release 1.1 (the patch, its placement and routing stage) and the macro check; release 1.0's kit update is at 00274ee |
 | doc/ | specification, interface, design review and integration notes |
 | runs/ | the run table, run records with report excerpts, the layout picture and sign-off's recorded figures |
