@@ -1,5 +1,5 @@
 #!/bin/bash
-# continuous integration: function, flow through global placement, early sign-off, floorplan checks
+# continuous integration: function, unit benches, flow through global placement, early sign-off, floorplan checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -21,6 +21,16 @@ exp_copies_bad() {
   grep -q "cells in both copies (1) at _101_" <<< "$report"
 }
 
+# The runner must name the bench's own failure, so that a crash or a build
+# error does not count as the expected failure.
+unit_benches_bad() {
+  local report
+  report=$(env UNIT_WORK=build/unit_bad UNIT_JOBS=1 bash scripts/unit_benches.sh \
+    tests/cases/unit_bench/row_check_strict_tb.sv) && return 1
+  echo "$report"
+  grep -q "row_check_strict_tb FAIL, exit 0: row_check: [0-9]* of [0-9]* rows wrong, FAIL" <<< "$report"
+}
+
 # The table must pass its good case and fail on a drop over the limit and
 # on a missing analysis.
 ir_table_cases() {
@@ -37,19 +47,34 @@ step "cases match their generator" cases_current
 step "IR offset table passes and fails on its cases" ir_table_cases
 step "four-state reset simulation" bash scripts/reset_xsim.sh
 step "four-state reset simulation fails on a bad input" bash scripts/reset_xsim.sh --mutant
-step "signoff lock, design, bench, mutants, coverage" \
-  signoff run signoff/teaberry.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
-step "signoff mutants of the read-back request logic" \
-  signoff run signoff/teaberry_readback_mutants.toml --only lock,design,mutants --out build/signoff/readback_mutants
+
+# Steps below run side by side, each logged in build/ci. The flow keeps its
+# 8 threads (NUM_CORES) because placement follows the thread count, and the
+# steps beside it share the rest of the 15 cores.
+STEP_LOGS=build/ci
+rm -rf "$STEP_LOGS"
+
+# RTL checks beside the flow
 # Timing- and routability-driven placement takes half an hour at this size,
 # and the checks below read structure and location only.
-step "flow through global placement" make gpl GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1
-step "signoff early on the placed database" \
-  signoff run signoff/teaberry.toml --early "$PLACED" --out build/signoff/early
-step "floorplan and scan targets" \
-  openroad -exit -no_init scripts/check_floorplan.tcl
-step "scan shift simulation through every chain" bash scripts/scan_shift_sim.sh "$PLACED"
-step "exponent adder copies apart" env EXP_ODB="$PLACED" openroad -no_init -exit scripts/check_exp_copies.tcl
+beside "flow through global placement" make gpl GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1
+beside "signoff lock, design, bench, mutants, coverage" \
+  signoff run signoff/teaberry.toml --only lock,design,bench,mutants,coverage -j 3 --out build/signoff/ci
+beside "signoff mutants of the read-back request logic" \
+  signoff run signoff/teaberry_readback_mutants.toml --only lock,design,mutants -j 2 --out build/signoff/readback_mutants
+beside "unit benches" env UNIT_JOBS=2 bash scripts/unit_benches.sh
+gather
+
+# checks on the placed database: 8 threads for the early sign-off, 4 for the
+# scan build and one for each of the rest
+beside "signoff early on the placed database" \
+  signoff run signoff/teaberry.toml --early "$PLACED" -j 8 --out build/signoff/early
+beside "floorplan and scan targets" openroad -exit -no_init scripts/check_floorplan.tcl
+beside "scan shift simulation through every chain" bash scripts/scan_shift_sim.sh "$PLACED"
+beside "exponent adder copies apart" env EXP_ODB="$PLACED" openroad -no_init -exit scripts/check_exp_copies.tcl
+beside "unit bench runner fails on a wrong expectation" unit_benches_bad
+gather
+
 step "exponent adder copies check fails on a shared gate" exp_copies_bad
 
 steps_done

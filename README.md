@@ -100,8 +100,8 @@ The hand-off views' arcs against the block's own STA are in doc/integration.rst 
 - In CI's draw of mutants in the modules of the read-back change, one mutant falls on a changed line (caught);
   other seeds, tried by hand, put 10 on changed lines and caught 9, the survivor a stuck readback hold that no output
   shows. Across seeds 1 to 7 the draw in those modules ranges down to 25 of 30 because of older drain logic.
-- The unit bench of the weight input (tests/unit/wgt_input_tb.sv) covers the drop rule but runs in neither CI nor
-  sign-off.
+- The unit benches, among them the weight input's bench of the drop rule (tests/unit/wgt_input_tb.sv), run in CI
+  but not in sign-off.
 - Hold at FF is +0.8 ps on the frozen database, on the first flip-flop of a scan chain behind its `scan_in` port.
 - The route stage's cell move for abutting pairs under M1 markers ran only in run 14, on a routing that did not
   converge (8 and 5 cells moved by one site; M1 markers 71 before, 93 after round 1), so whether it clears M1
@@ -151,18 +151,28 @@ signed off.
 
 The test command is `make ci` (CI runs it through `bash .ci/run`, which installs what it needs first). It runs the
 model's unit tests, checks that the cases match their generator, runs the IR offset table (scripts/ir_table.py) on
-its passing, over-limit and incomplete cases, runs the four-state reset simulation in Icarus
-(scripts/reset_xsim.sh) and its bad-input copy, runs `signoff run signoff/teaberry.toml --only
-lock,design,bench,mutants,coverage` and a second draw of mutants in the modules of the read-back change
-(signoff/teaberry_readback_mutants.toml), the flow through global placement, `signoff run --early` on the placed database,
-the floorplan and scan checks (scripts/check_floorplan.tcl), the scan shift simulation through every chain
-(scripts/scan_shift_sim.sh), and the check that the two exponent adders share no cell (scripts/check_exp_copies.tcl)
-with its bad-input copy. The design is one level, so flat timing across a hierarchy does not apply. CI places the
-block without the timing- and routability-driven modes (which alone took 33 minutes), because its checks read
-structure and location only; timing is judged on `make signoff`'s placement. On the slower machine of runs 12 and 13
-the sequence took 22.1 minutes through `bash .ci/run` with an empty HOME on a clean checkout of e3d69f7, and 22.7
-minutes on one of bfd210f and 23.0 minutes on one of e56e644, which add the second draw of mutants (about 105 s),
-while an ECO's detailed routing shared the machine; the flow through global placement took 757 s and 706 s of it. The sequence is over its 20-minute aim.
+its passing, over-limit and incomplete cases, and runs the four-state reset simulation in Icarus
+(scripts/reset_xsim.sh) and its bad-input copy. The flow through global placement then runs beside `signoff run
+signoff/teaberry.toml --only lock,design,bench,mutants,coverage`, a second draw of mutants in the modules of the
+read-back change (signoff/teaberry_readback_mutants.toml) and the unit benches of tests/unit
+(scripts/unit_benches.sh, each built with Verilator and judged on its own pass line, not on its exit status alone).
+On the placed database, `signoff run --early`, the floorplan and scan checks (scripts/check_floorplan.tcl), the scan
+shift simulation through every chain (scripts/scan_shift_sim.sh) and the check that the two exponent adders share no
+cell (scripts/check_exp_copies.tcl) run side by side, with the unit bench runner on a bench whose expectation is
+wrong (tests/cases/unit_bench), which must fail; the exponent adder check's bad-input copy runs last. Each step that
+runs beside others writes its log to build/ci, and the log is printed when the step ends. The flow keeps its 8
+threads and the other steps share the rest of the 15 cores. The design is one level, so flat timing across a
+hierarchy does not apply. CI places the block without the timing- and routability-driven modes (which alone took 33
+minutes), because its checks read structure and location only; timing is judged on `make signoff`'s placement.
+
+Run one step after another on the slower machine of runs 12 and 13, the sequence took 22.1 minutes through `bash
+.ci/run` with an empty HOME on a clean checkout of e3d69f7, 22.7 minutes on bfd210f and 23.0 minutes on e56e644, the
+last two with the second draw of mutants, while an ECO's detailed routing shared the machine; the flow through global
+placement took 757 s and 706 s of it. With the steps side by side and the unit benches added, one run through `bash
+.ci/run` with an empty HOME, on a 15-core machine and on cb75bdb with the change not yet committed, took 14.3 minutes
+(859 s, 15 of 15 steps) while a 14-thread build of release 1.0's flow, in its global placement, shared the machine
+(load average 1.2 to 8.8). The flow through global placement took 633 s of it, the first sign-off run beside it
+366 s, and the scan shift simulation after it 212 s. That is under the sequence's 20-minute aim.
 
 `make signoff` builds release 1.1 in parts, each a file target in build/stamps whose stamp (commit, inputs and
 outputs with their SHA-1, times, machine and thread count) is written only once the part has passed, so a second
