@@ -69,7 +69,7 @@ RELEASE      ?= 0
 SIGNOFF_PART ?= bash scripts/signoff.sh
 STAMP         = env NUM_CORES=$(NUM_CORES) RELEASE=$(RELEASE) REL10_BUILD=$(REL10_BUILD) bash scripts/stamp.sh
 
-signoff: $(STAMPS)/identity.txt $(STAMPS)/fix_synth.txt $(STAMPS)/fix_checks.txt
+signoff: $(STAMPS)/identity.txt $(STAMPS)/fix_synth.txt $(STAMPS)/fix_own_checks.txt $(STAMPS)/fix_checks.txt
 	@cat build/record.txt
 
 stamps_commit:
@@ -78,6 +78,7 @@ stamps_commit:
 $(STAMPS)/identity.txt: $(STAMPS)/rel1.0.txt
 $(STAMPS)/fix.txt: $(STAMPS)/identity.txt
 $(STAMPS)/fix_signoff.txt: $(STAMPS)/fix.txt $(STAMPS)/fix_synth.txt
+$(STAMPS)/fix_own_checks.txt: $(STAMPS)/fix.txt
 $(STAMPS)/fix_checks.txt: $(STAMPS)/fix_signoff.txt
 
 $(STAMPS)/%.txt: | stamps_commit

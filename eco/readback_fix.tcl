@@ -74,12 +74,26 @@ check_placement -verbose
 set chains [hook_new_flops $chains]
 global_connect
 
-# Only the nets of changed cells lose their wires. The rest keep theirs and
-# block the router.
-set rerouted 0
+log_cmd global_route -end_incremental
+estimate_parasitics -global_routing
+report_slack "after the patch, global route estimate"
+
+# Every signal net loses its wire and is routed again along its global route
+# guide, which the untouched nets keep from the kit update. With their wires
+# kept, the router stopped at 1,585 markers around the new cells (run 14).
+set patched 0
 foreach net [lsort -unique $::patch_nets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    incr patched
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    error "readback_fix: net [$net getName] has no global route guide"
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -87,12 +101,9 @@ foreach net [lsort -unique $::patch_nets] {
   incr rerouted
 }
 puts "readback_fix: [llength $::patch_added] cells added, [llength $::patch_removed] removed,\
-  $rerouted signal nets to route"
-log_cmd global_route -end_incremental
-estimate_parasitics -global_routing
-report_slack "after the patch, global route estimate"
+  $patched signal nets changed, $rerouted signal nets to route"
 
-# routing of the changed nets, then the route stage's repair on extraction
+# detailed route, then the route stage's repair on extraction
 source $::env(POST_DETAIL_ROUTE_TCL)
 set ::teaberry_route_logs 6_0_readback_fix*.log
 set all_args [list -output_drc $::env(REPORTS_DIR)/6_0_fix_route_drc.rpt \

@@ -88,6 +88,7 @@ export POST_DETAIL_ROUTE_TCL = $(TEABERRY_FLOW)/route_fix.tcl
 # The route fix's first round repairs on the routed database's extraction,
 # which equals sign-off's, so its margins are small (flow/route_repair.tcl).
 export TEABERRY_ROUTE_SLEW_MARGIN = 5
+export TEABERRY_ROUTE_SETUP_MARGIN = 5
 export TEABERRY_ROUTE_HOLD_MARGIN = 3
 
 # Delay cell for the hold endpoints that repair_timing leaves. In the first

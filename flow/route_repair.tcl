@@ -11,6 +11,7 @@
 # removes, resizes or moves are returned, to be routed again.
 #
 # TEABERRY_ROUTE_SLEW_MARGIN  percent, for repair_design
+# TEABERRY_ROUTE_SETUP_MARGIN ps, for repair_timing -setup
 # TEABERRY_ROUTE_HOLD_MARGIN  ps, for repair_timing -hold
 
 set ::teaberry_flow_dir [file dirname [file normalize [info script]]]
@@ -70,8 +71,8 @@ proc teaberry_mend_hold {margin rounds} {
 }
 
 proc teaberry_route_repair {} {
-  foreach name {RCX_RULES CORNERS DONT_USE_CELLS OPENROAD_EXE LOG_DIR TEABERRY_ROUTE_SLEW_MARGIN TEABERRY_ROUTE_HOLD_MARGIN
-                TEABERRY_HOLD_CELL} {
+  foreach name {RCX_RULES CORNERS DONT_USE_CELLS OPENROAD_EXE LOG_DIR TEABERRY_ROUTE_SLEW_MARGIN TEABERRY_ROUTE_SETUP_MARGIN
+                TEABERRY_ROUTE_HOLD_MARGIN TEABERRY_HOLD_CELL} {
     if {![info exists ::env($name)]} {
       error "route_repair: $name is not set"
     }
@@ -97,6 +98,7 @@ proc teaberry_route_repair {} {
   set before [teaberry_cell_states]
   set_dont_use $::env(DONT_USE_CELLS)
   repair_design -slew_margin $::env(TEABERRY_ROUTE_SLEW_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(TEABERRY_ROUTE_SETUP_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(TEABERRY_ROUTE_HOLD_MARGIN) -verbose
   teaberry_mend_hold $::env(TEABERRY_ROUTE_HOLD_MARGIN) 4
   # Only new and resized cells move. Cells moved under the routed wires of

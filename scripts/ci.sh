@@ -22,11 +22,16 @@ exp_copies_bad() {
 }
 
 # The runner must name the bench's own failure, so that a crash or a build
-# error does not count as the expected failure.
+# error does not count as the expected failure. The bench is the row check's
+# with a strict bound, which the row check's tolerance does not meet.
 unit_benches_bad() {
-  local report
-  report=$(env UNIT_WORK=build/unit_bad UNIT_JOBS=1 bash scripts/unit_benches.sh \
-    tests/cases/unit_bench/row_check_strict_tb.sv) && return 1
+  local bench=build/unit_bad/row_check_strict_tb.sv report
+  mkdir -p build/unit_bad
+  sed -e 's/^module row_check_tb;/module row_check_strict_tb;/' \
+    -e 's/difference <= limit && difference >= -limit;/difference < limit \&\& difference > -limit;/' \
+    tests/unit/row_check_tb.sv >"$bench"
+  grep -q "difference < limit && difference > -limit;" "$bench" || return 1
+  report=$(env UNIT_WORK=build/unit_bad UNIT_JOBS=1 bash scripts/unit_benches.sh "$bench") && return 1
   echo "$report"
   grep -q "row_check_strict_tb FAIL, exit 0: row_check: [0-9]* of [0-9]* rows wrong, FAIL" <<< "$report"
 }

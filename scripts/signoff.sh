@@ -69,30 +69,57 @@ rel10_build() {
   mkdir -p "$partial"
   (cd "$REL10_SRC" && "${REL10_ENV[@]}" make --no-print-directory eco NUM_CORES="$NUM_CORES") || return 1
   mv "$partial" "$REL10_OWN"
+  # The kit's layer_rc.tcl sources setRC.tcl by the path it was built at.
+  ln -sfn build "$partial"
   ln -sfn ../build "$REL10_SRC/build"
   manifest folder "$REL10_OWN"
   manifest note "built by make eco NUM_CORES=$NUM_CORES at $REL10_COMMIT"
   manifest output $(awk -v build="$REL10_OWN" '!/^#/ {print build "/" $3}' "$RUN12")
 }
 
-# A kept build folder stands in for release 1.0's build only with run 12's
-# kit-update database, scan chain list and kit files, which the fix reads.
+# A kept build folder stands in for release 1.0's build with run 12's
+# kit-update database, scan chain list and kit files, or with the files that
+# the rel1.0 part of another make signoff built there, as its stamp lists
+# them. The identity part then decides as for a build of its own.
 rel10_adopt() {
-  local path actual
+  local stamp
+  stamp=$(realpath -m "$REL10_BUILD/../../stamps/rel1.0.txt")
+  if rel10_matches run12; then
+    manifest note "adopted, SHA-1 matches run 12"
+  elif [ -f "$stamp" ] && grep -q "^note *built by make eco" "$stamp" && rel10_matches "$stamp"; then
+    manifest input "$stamp"
+    manifest note "adopted, SHA-1 matches the rel1.0 stamp $stamp of commit $(sed -n 's/^commit *//p' "$stamp" | cut -c1-7)"
+  else
+    echo "rel1.0: $REL10_BUILD holds neither run 12's files nor those of a rel1.0 stamp, so it is not adopted" >&2
+    return 1
+  fi
+  manifest output "$REL10_BUILD/$REL10_ECO" "$REL10_BUILD/$REL10_CHAINS" \
+    $(awk -v build="$REL10_BUILD" '!/^#/ && $3 ~ /^eco\/kit\// {print build "/" $3}' "$RUN12")
+  manifest folder "$REL10_BUILD"
+}
+
+# rel10_matches run12|STAMP: the adopted files against run 12's record or
+# against the outputs of a rel1.0 stamp
+rel10_matches() {
+  local path actual expected source
   for path in $REL10_ECO $REL10_CHAINS $(awk '!/^#/ && $3 ~ /^eco\/kit\// {print $3}' "$RUN12"); do
     if [ ! -f "$REL10_BUILD/$path" ]; then
-      echo "rel1.0: $REL10_BUILD has no $path, so it is not adopted" >&2
+      echo "rel1.0: $REL10_BUILD has no $path" >&2
       return 1
     fi
     actual=$(sha1 "$REL10_BUILD/$path")
-    if [ "$actual" != "$(recorded "$path")" ]; then
-      echo "rel1.0: $REL10_BUILD/$path has SHA-1 $actual, not run 12's $(recorded "$path"), so the folder is not adopted" >&2
+    if [ "$1" = run12 ]; then
+      expected=$(recorded "$path")
+      source="run 12's record"
+    else
+      expected=$(awk -v path="/$path" '$1 == "output" && substr($4, length($4) - length(path) + 1) == path {print $2}' "$1")
+      source=$1
+    fi
+    if [ "$actual" != "$expected" ]; then
+      echo "rel1.0: $REL10_BUILD/$path has SHA-1 $actual, not ${expected:-none} as in $source" >&2
       return 1
     fi
-    manifest output "$REL10_BUILD/$path"
   done
-  manifest folder "$REL10_BUILD"
-  manifest note "adopted, SHA-1 matches run 12"
 }
 
 # Each file of run 12's record is compared, and the kit-update database
@@ -123,13 +150,10 @@ identity() {
   [ -n "$expected" ] || { echo "identity: $RUN12 has no SHA-1 for $REL10_ECO" >&2; return 1; }
   if [ "$actual" = "$expected" ]; then
     verdict="kit-update database as run 12's, SHA-1 $actual"
-  elif adopted; then
-    echo "identity: the adopted $odb has SHA-1 $actual, no longer run 12's $expected" >&2
-    return 1
   else
     echo "identity: the kit-update database has SHA-1 $actual, not run 12's $expected;" \
       "it is signed off with release 1.0's configuration at $REL10_COMMIT"
-    rel10_checkout ../build || return 1
+    rel10_checkout "$(realpath "$REL10_BUILD")" || return 1
     (cd "$REL10_SRC" && "${REL10_ENV[@]}" \
       signoff run signoff/teaberry_eco.toml --release -j "$NUM_CORES" --out build/signoff/eco) | tee "$partial/signoff_eco.log"
     if ! tail -n 1 "$partial/signoff_eco.log" | grep -q "^SIGNOFF PASS"; then
@@ -247,19 +271,34 @@ ir_table_written() {
   grep -q "^VDD worst" "$1/ir_offsets.rpt" && grep -q "^VSS worst" "$1/ir_offsets.rpt"
 }
 
+# checks_part FOLDER TITLE PART...: sub-parts side by side into FOLDER,
+# moved into place once every step has passed
+checks_part() {
+  local folder=$1 title=$2
+  shift 2
+  export CHECKS=$folder.partial
+  rm -rf "$CHECKS"
+  mkdir -p "$CHECKS"
+  step "$title" run_parts "$@"
+  steps_done || return 1
+  rm -rf "$folder"
+  mv "$CHECKS" "$folder"
+}
+
+# The own checks and views read the fix database alone, so they run beside
+# its sign-off.
+fix_own_checks() {
+  checks_part build/checks/fix_own "own checks and views of the fix database" fix_own || return 1
+  manifest input "$FIX_FINAL"
+  manifest output build/checks/fix_own/views/teaberry_slow.lib build/checks/fix_own/views/teaberry_fast.lib
+}
+
 # The clock report and the IR sweeps read the sign-off run's extraction and
 # power, so they follow it.
 fix_checks() {
-  export CHECKS=build/checks/fix.partial
-  rm -rf "$CHECKS"
-  mkdir -p "$CHECKS"
-  step "own checks, clock report, IR sweeps and views of the fix database" run_parts fix_own fix_clock_ir
-  steps_done || return 1
-  rm -rf build/checks/fix
-  mv "$CHECKS" build/checks/fix
+  checks_part build/checks/fix "clock report and IR sweeps of the fix database" fix_clock_ir || return 1
   manifest input "$FIX_FINAL" build/signoff/fix/report.json
-  manifest output build/checks/fix/views/teaberry_slow.lib build/checks/fix/views/teaberry_fast.lib \
-    build/checks/fix/ir_offsets_fixed/ir_offsets.rpt build/checks/fix/ir_offsets_signoff/ir_offsets.rpt
+  manifest output build/checks/fix/ir_offsets_fixed/ir_offsets.rpt build/checks/fix/ir_offsets_signoff/ir_offsets.rpt
 }
 
 case "${1:-}" in
@@ -270,7 +309,7 @@ case "${1:-}" in
       rel10_build
     fi
     ;;
-  identity | fix_synth | fix | fix_signoff | fix_checks)
+  identity | fix_synth | fix | fix_signoff | fix_own_checks | fix_checks)
     "$1"
     ;;
   fix_own)
@@ -300,7 +339,7 @@ case "${1:-}" in
     steps_done
     ;;
   *)
-    echo "usage: $0 rel1.0|identity|fix_synth|fix|fix_signoff|fix_checks|fix_own|fix_clock_ir|fix_ir|fix_ir_signoff" >&2
+    echo "usage: $0 rel1.0|identity|fix_synth|fix|fix_signoff|fix_own_checks|fix_checks|fix_own|fix_clock_ir|fix_ir|fix_ir_signoff" >&2
     exit 2
     ;;
 esac

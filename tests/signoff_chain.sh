@@ -1,8 +1,7 @@
 #!/bin/bash
-# usage: signoff_chain.sh FOLDER RUN12_BUILD
+# usage: signoff_chain.sh FOLDER
 # make signoff's stamps on a scratch clone of this working tree in FOLDER,
-# with stubs for the flow, the fix and sign-off; RUN12_BUILD is a kept build
-# of run 12 for adoption
+# with stubs for the flow, the fix and sign-off
 set -uo pipefail
 
 # stub parts, run by make in the clone
@@ -30,13 +29,12 @@ if [ "${1:-}" = part ]; then
   exit
 fi
 
-if [ $# != 2 ]; then
-  echo "usage: $0 FOLDER RUN12_BUILD" >&2
+if [ $# != 1 ]; then
+  echo "usage: $0 FOLDER" >&2
   exit 2
 fi
 repo=$(cd "$(dirname "$0")/.." && pwd)
 work=$(realpath -m "$1")
-run12=$(realpath "$2") || exit 1
 clone=$work/clone
 source "$repo/scripts/steps.sh"
 
@@ -50,6 +48,19 @@ commit() {
   git -C "$clone" -c user.name="$(git -C "$repo" config user.name)" -c user.email="$(git -C "$repo" config user.email)" \
     commit -q --allow-empty -m "$1"
 }
+
+# Run 12's build is gone with its machine, so a stand-in of small files takes
+# its place, and the clone's record of run 12 lists their SHA-1.
+run12=$work/run12
+while read -r expected size path; do
+  mkdir -p "$run12/$(dirname "$path")"
+  echo "run 12 $path" >"$run12/$path"
+  printf '%s %10d  %s\n' "$(sha1sum <"$run12/$path" | cut -c1-40)" "$(stat -c %s "$run12/$path")" "$path"
+done < <(grep -v '^#' "$clone/runs/12/sha1.txt") >"$work/sha1.txt"
+{
+  grep '^#' "$clone/runs/12/sha1.txt"
+  cat "$work/sha1.txt"
+} >"$clone/runs/12/sha1.txt"
 commit "working tree"
 
 # build folder of the clone
@@ -87,13 +98,14 @@ fix_fails() {
 
 dry_run_lists_rest() {
   chain -n signoff && ! grep -q "stamps/identity.txt\|stamps/fix_synth.txt" "$work/make.log" \
-    && grep -q "stamps/fix.txt" "$work/make.log" && grep -q "stamps/fix_checks.txt" "$work/make.log"
+    && grep -q "stamps/fix.txt" "$work/make.log" && grep -q "stamps/fix_own_checks.txt" "$work/make.log" \
+    && grep -q "stamps/fix_checks.txt" "$work/make.log"
 }
 
 rerun_finishes() {
   local before
   before=$(cat "$stamps/rel1.0.txt" "$stamps/identity.txt" "$stamps/fix_synth.txt" | sha1sum)
-  chain signoff && [ "$(ran)" = "fix fix_signoff fix_checks" ] \
+  chain signoff && [ "$(ran)" = "fix fix_own_checks fix_signoff fix_checks" ] \
     && [ "$(cat "$stamps/rel1.0.txt" "$stamps/identity.txt" "$stamps/fix_synth.txt" | sha1sum)" = "$before" ]
 }
 
@@ -134,7 +146,7 @@ built_at_rel10() {
   status=$?
   cat "$work/make.log"
   [ $status = 0 ] && grep -q "stub make .*eco NUM_CORES=4 in .*/rel1.0/src, MAKEFLAGS '' TEABERRY_BUILD ''" "$work/make.log" \
-    && [ "$(readlink "$clone/build/rel1.0/src/build")" = ../build ] && [ ! -e "$clone/build/rel1.0/partial" ] \
+    && [ "$(readlink "$clone/build/rel1.0/src/build")" = ../build ] && [ "$(readlink "$clone/build/rel1.0/partial")" = build ] \
     && grep -q "^output .* build/rel1.0/build/eco/kit/setRC.tcl" "$stamps/rel1.0.txt" \
     && grep -q "^note .*built by make eco NUM_CORES=4 at 00274ee" "$stamps/rel1.0.txt"
 }
@@ -145,7 +157,7 @@ adopted() {
     && grep -q "^note .*as run 12's" "$stamps/identity.txt"
 }
 
-# a kept build with a small stand-in database, or with the real one and a
+# a kept build with another database, or with run 12's and a
 # kit file one byte off
 refused() {
   local fake=$work/fake_$1
@@ -153,13 +165,43 @@ refused() {
   cp -r "$run12/eco/kit" "$fake/eco/"
   cp "$run12/teaberry/results/asap7/teaberry/base/scan_chains.txt" "$fake/teaberry/results/asap7/teaberry/base/"
   if [ "$1" = database ]; then
-    head -c 4096 "$run12/eco/results/asap7/teaberry/eco/6_final.odb" >"$fake/eco/results/asap7/teaberry/eco/6_final.odb"
+    echo "another database" >"$fake/eco/results/asap7/teaberry/eco/6_final.odb"
   else
     ln -s "$run12/eco/results/asap7/teaberry/eco/6_final.odb" "$fake/eco/results/asap7/teaberry/eco/6_final.odb"
-    printf 'X' | dd of="$fake/eco/kit/rcx_patterns.rules" bs=1 seek=100 conv=notrunc status=none
+    printf 'X' | dd of="$fake/eco/kit/rcx_patterns.rules" bs=1 seek=5 conv=notrunc status=none
   fi
   fresh_build "refused_$1"
-  ! chain build/stamps/rel1.0.txt REL10_BUILD="$fake" && grep -q "not run 12's" "$work/make.log" && [ ! -f "$stamps/rel1.0.txt" ]
+  ! chain build/stamps/rel1.0.txt REL10_BUILD="$fake" && grep -q "not [0-9a-f]* as in run 12's record" "$work/make.log" \
+    && grep -q "so it is not adopted" "$work/make.log" && [ ! -f "$stamps/rel1.0.txt" ]
+}
+
+# a kept build of another make signoff, with its rel1.0 stamp beside it;
+# with a kit file changed after the stamp it is refused
+stamp_adopted() {
+  local kept=$work/kept_$1 path
+  mkdir -p "$kept/stamps"
+  {
+    echo "commit   0000000000000000000000000000000000000000"
+    echo "note     built by make eco NUM_CORES=4 at 00274ee"
+  } >"$kept/stamps/rel1.0.txt"
+  for path in eco/results/asap7/teaberry/eco/6_final.odb teaberry/results/asap7/teaberry/base/scan_chains.txt \
+    $(awk '!/^#/ && $3 ~ /^eco\/kit\// {print $3}' "$clone/runs/12/sha1.txt"); do
+    mkdir -p "$kept/rel1.0/build/$(dirname "$path")"
+    echo "kept $path" >"$kept/rel1.0/build/$path"
+    printf 'output   %s %10d  build/rel1.0/build/%s\n' "$(sha1sum <"$kept/rel1.0/build/$path" | cut -c1-40)" 0 "$path" \
+      >>"$kept/stamps/rel1.0.txt"
+  done
+  fresh_build "stamp_$1"
+  if [ "$1" = kit ]; then
+    echo "changed" >>"$kept/rel1.0/build/eco/kit/banned_cells.txt"
+    ! chain build/stamps/rel1.0.txt REL10_BUILD="$kept/rel1.0/build" \
+      && grep -q "banned_cells.txt has SHA-1 .* as in $kept/stamps/rel1.0.txt" "$work/make.log" && [ ! -f "$stamps/rel1.0.txt" ]
+  else
+    chain build/stamps/identity.txt REL10_BUILD="$kept/rel1.0/build" \
+      && grep -q "^note .*adopted, SHA-1 matches the rel1.0 stamp $kept/stamps/rel1.0.txt" "$stamps/rel1.0.txt" \
+      && grep -q "^note .*differs from run 12's.*SIGNOFF PASS" "$stamps/identity.txt" \
+      && [ "$(readlink "$clone/build/rel1.0/src/build")" = "$kept/rel1.0/build" ]
+  fi
 }
 
 shallow_refused() {
@@ -181,5 +223,7 @@ step "release 1.0 is built by its own make eco in its own checkout" built_at_rel
 step "a kept build of run 12 is adopted" adopted
 step "a kept build with another kit-update database is refused" refused database
 step "a kept build with a kit file one byte off is refused" refused kit
+step "a kept build of another make signoff is adopted by its stamp and signed off" stamp_adopted database
+step "a kept build with a kit file changed after its stamp is refused" stamp_adopted kit
 step "a clone without release 1.0's commit is refused" shallow_refused
 steps_done
