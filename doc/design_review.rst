@@ -246,8 +246,12 @@ F5 come from a review of the plan for release 1.1, a functional ECO on release 1
        times, machine, threads) is written only after it passes, with its outputs moved into place at the end. A
        rerun skips the stamped parts and refuses a build folder of another commit. A rebuilt kit-update database
        that differs from run 12's is signed off with release 1.0's configuration in its own checkout first.
-     - tests/signoff_chain.sh (12 cases with stubs: a failed part writes no stamp, a rerun redoes only the parts
-       without one, another commit is refused). Run 13's build record gives each part's time and machine.
+     - tests/signoff_chain.sh (14 cases with stubs: a failed part writes no stamp, a rerun redoes only the parts
+       without one, another commit is refused, a kept build is adopted only with the SHA-1 of run 12 or of the stamp
+       that built it). Run 13's build record gives each part's time and machine. Run 15 rebuilt release 1.0 on a third
+       machine at 14 threads: the flow's databases equal run 12's at every stage, and the kit update repeats run 12's
+       router counts (30,794 after the first iteration) and timing, but its database differs from run 12's by 24
+       bytes, so the identity part signs it off with release 1.0's configuration.
    * - F5
      - The plan asked the functional ECO to close the IR sweep with each SRAM 4 mW above its Liberty power, which
        reads 3.10% on VDD at the exponent register file on both release 1.0 databases. The grid and the pad feed set

@@ -154,3 +154,12 @@ and 12) under the kit update's raised capacitance.
      -
      - 1,585 router markers after the first route, 2,425 after round 1, crowded at the new cells
      -
+   * - 15 release 1.0 rebuilt on another machine for release 1.1's ECO
+     - 1.0 (00274ee, built from cb75bdb)
+     - frozen database bit-identical to run 12's; kit update equal in its stage's figures, database 24 bytes apart
+     - not timed by sign-off
+     -
+     -
+     -
+     - kit update: 30,794 router violations after the first iteration to 0, as run 12
+     -

@@ -15,9 +15,14 @@ the weight stream and counts it in the next read-back word, and every `scan_out`
 bench, the model and CI pass on RTL 1.1 (CI at bfd210f and e56e644: 13 of 13 steps), and the read-back runs hang on release 1.0's
 RTL. RTL 1.1 is applied as a functional ECO on release 1.0's kit-update database (`make fix`, 196 cells added and 16
 removed). Placed and before routing, the patch passes sign-off's equiv, rtl, structure, crossings and gatesim checks
-and the project's scan, reset, SLVT and floorplan checks, but its routing did not converge in runs 13 and 14, so
-release 1.1 has no routed database and no sign-off yet (runs/13-release-1.1-eco.rst, runs/14-release-1.1-routing.rst;
-run 14 is `make signoff` at 7805b50). The figures below are release 1.0's.
+and the project's scan, reset, SLVT and floorplan checks, but its routing with the untouched wires kept did not
+converge in runs 13 and 14 (runs/13-release-1.1-eco.rst, runs/14-release-1.1-routing.rst; run 14 is `make signoff`
+at 7805b50). The ECO now routes every signal net again along its kept guide, with a setup repair on the routed
+extraction; that version has not run on the kit-update database, so release 1.1 has no routed database and no
+sign-off yet. Run 15 rebuilt release 1.0 on another machine at 14 threads: the frozen database is bit-identical to
+run 12's, and the kit update repeats every figure of run 12's stage, but its database differs from run 12's by 24
+bytes, so it must be signed off with release 1.0's configuration before the fix starts from it
+(runs/15-release-1.0-rebuild.rst). The figures below are release 1.0's.
 
 Release 1.0 is commit 00274ee. Run 12 built it on a clean checkout: `make signoff NUM_CORES=14 RELEASE=1` rebuilt the
 frozen database bit-identical to run 09's, and then, in a second piece after a stop, the kit update's ECO and its
@@ -77,20 +82,19 @@ The hand-off views' arcs against the block's own STA are in doc/integration.rst 
   on the same clean build with the ECO part's commands; no single uninterrupted `make signoff` of 00274ee has run.
 - Release 1.0 has no read-back drop: there a fourth read-back request between the first and last weight beats of one
   tile hangs the weight stream for good (Teaberry-CMU interface, "Configuration packet").
-- **Release 1.1's ECO routing** (runs 13 and 14): detailed routing works over the whole block however few nets
-  change, at about 8 min of pin access and 17 to 26 min for each of the first iterations on 14 threads (38 GB). With
-  every untouched wire kept and the router's 20 iterations run (run 14), the count stopped falling at 1,585 markers
-  from the fourth iteration on; the route stage's repair round, which routed the 18,747 nets within 1 um of them
-  again, stopped at 2,425. The markers lie where the new cells are crowded: 45 of the 196 new cells in one 10 um
-  window whose cell area is 76% with them, in former filler sites under the kept M2 to M4 wires of the weight input
-  (runs/14/new_cell_density.txt, runs/14/router_markers.txt). Routing the 827 nets whose wires cross a new cell as
-  well raised the first iteration's count from 3,248 to 5,425 (run 13, reverted). The next attempt has to place the
-  new cells in rows with room (a probe that spread them by the cell area of 5 um bins did not: the detailed placer
-  still put most of them in windows over 65%), or route every net again with the kit update's timing repair (run
-  13's probe: 31,431 violations after the first iteration, as the kit update's 30,794, and -251.6 ps of setup on the
-  global route's estimate before repair).
-- Whether the kit update's detailed routing repeats at a fixed thread count is not known: run 12's two attempts on
-  14 threads, on two machines, read 16,932 and 30,794 violations after the first iteration.
+- **Release 1.1's ECO routing** (runs 13 to 15): with every untouched wire kept, the router's count stopped falling
+  at 1,585 markers from the fourth of its 20 iterations (run 14), and the route stage's repair round, which routed
+  the 18,747 nets within 1 um of them again, stopped at 2,425. The markers lie where the new cells are crowded: 45 of
+  the 196 new cells in one 10 um window whose cell area is 76% with them, in former filler sites under the kept M2 to
+  M4 wires of the weight input (runs/14/new_cell_density.txt, runs/14/router_markers.txt). Routing the 827 nets whose
+  wires cross a new cell as well raised the first iteration's count from 3,248 to 5,425 (run 13). The ECO therefore
+  routes every signal net again along the guides that it keeps from the kit update, so the frozen figures will count
+  every net as routed again, not hundreds. That version, with a setup repair to 5 ps on the routed extraction, has
+  not run on the kit-update database yet. One site of padding around each new cell did not spread them (run 15's
+  probe: 41 new cells at 74% in the densest window, against 45 at 76%), so it is not used.
+- The kit update's database, rebuilt at 14 threads on another machine (run 15), differs from run 12's by 24 bytes,
+  although its netlist and every figure of its stage equal run 12's; the cause is not known. Release 1.0's flow
+  repeats bit for bit (runs 09, 12 and 15).
 - The timing views' shortest-path arcs are a second timing group flagged `min_delay_flag` beside each output's
   longest, and a `_min` library of their own. OpenSTA and OpenROAD keep only the first group between two pins, so they
   need the `_min` library read with `read_liberty -min`; how other timers read the flagged group is not checked. The
@@ -158,8 +162,8 @@ read-back change (signoff/teaberry_readback_mutants.toml) and the unit benches o
 (scripts/unit_benches.sh, each built with Verilator and judged on its own pass line, not on its exit status alone).
 On the placed database, `signoff run --early`, the floorplan and scan checks (scripts/check_floorplan.tcl), the scan
 shift simulation through every chain (scripts/scan_shift_sim.sh) and the check that the two exponent adders share no
-cell (scripts/check_exp_copies.tcl) run side by side, with the unit bench runner on a bench whose expectation is
-wrong (tests/cases/unit_bench), which must fail; the exponent adder check's bad-input copy runs last. Each step that
+cell (scripts/check_exp_copies.tcl) run side by side, with the unit bench runner on a copy of the row check's bench
+whose bound is made strict, which must fail; the exponent adder check's bad-input copy runs last. Each step that
 runs beside others writes its log to build/ci, and the log is printed when the step ends. The flow keeps its 8
 threads and the other steps share the rest of the 15 cores. The design is one level, so flat timing across a
 hierarchy does not apply. CI places the block without the timing- and routability-driven modes (which alone took 33
@@ -178,13 +182,15 @@ placement took 757 s and 706 s of it. With the steps side by side and the unit b
 outputs with their SHA-1, times, machine and thread count) is written only once the part has passed, so a second
 `make signoff` on the same build folder redoes only the parts without a stamp, and a build folder stamped at another
 commit is refused. The parts are: release 1.0's flow and kit update, built by release 1.0's own files in a worktree of
-00274ee (build/rel1.0), or a kept build of run 12 taken with `REL10_BUILD=FOLDER` when its kit-update database, chain
-list and kit files have run 12's SHA-1 (runs/12/sha1.txt); the identity check of that kit-update database against run
+00274ee (build/rel1.0), or a kept build taken with `REL10_BUILD=FOLDER` when its kit-update database, chain list and
+kit files have run 12's SHA-1 (runs/12/sha1.txt) or the SHA-1 that the rel1.0 stamp of the make signoff that built
+them lists (FOLDER/../../stamps/rel1.0.txt); the identity check of that kit-update database against run
 12's, which signs a differing one off with release 1.0's configuration in its own checkout; the resynthesis of RTL 1.1
-for equivalence; the functional ECO (`make fix`, build/fix); the `signoff` run of signoff/teaberry_fix.toml; and the
-project's own checks on the fix database (floorplan, keep-out and scan targets, SLVT share, exponent adder copies,
-scan shift, four-state reset with `scan_out`, clock skew and port registers, IR at every bump offset in both SRAM power
-variants, hand-off views). build/record.txt lists each part's run. With `RELEASE=1` the sign-off applies the release
+for equivalence; the functional ECO (`make fix`, build/fix); the `signoff` run of signoff/teaberry_fix.toml; the
+project's own checks and the hand-off views of the fix database (floorplan, keep-out and scan targets, SLVT share,
+exponent adder copies, scan shift, four-state reset with `scan_out`), which `make -j2 signoff` runs beside the
+sign-off; and, after it, the checks that read the sign-off run's extraction and power (clock skew and port registers,
+IR at every bump offset in both SRAM power variants). build/record.txt lists each part's run. With `RELEASE=1` the sign-off applies the release
 bars. Checks with a row in signoff/pending run and count as open. Run 12 built release 1.0's databases on 14 threads
 (`NUM_CORES=14`), and the flow's results follow the thread count.
 
