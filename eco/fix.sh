@@ -21,6 +21,7 @@ orfs() {
 }
 
 orfs run RUN_SCRIPT="$PWD/eco/readback_fix.tcl" RUN_LOG_NAME_STEM=6_0_readback_fix
+orfs run RUN_SCRIPT="$PWD/eco/readback_fix_route.tcl" RUN_LOG_NAME_STEM=6_0_readback_fix_route
 orfs do-6_final.sdc do-6_report do-gds
 openroad -no_init -exit -db "$results/6_final.odb" scripts/check_banned.tcl
 FROZEN_ODB="$start" openroad -no_init -exit -db "$results/6_final.odb" eco/check_macros.tcl

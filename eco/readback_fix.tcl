@@ -1,40 +1,13 @@
-# make fix, through the flow's run target with FIX_START (release 1.0's
-# kit-update 6_final.odb), FIX_CHAINS (its scan chain list), ECO_KIT,
-# RCX_RULES and LAYER_PARASITICS_FILE from the kit update
-source $::env(SCRIPTS_DIR)/load.tcl
+# make fix, first stage, through the flow's run target with FIX_START
+# (release 1.0's kit-update 6_final.odb), FIX_CHAINS (its scan chain list),
+# ECO_KIT, RCX_RULES and LAYER_PARASITICS_FILE from the kit update: the patch,
+# its placement and the detailed route of every signal net, written as
+# 6_0_readback_fix.odb. eco/readback_fix_route.tcl repairs and finishes it in
+# a session of its own.
+set fix_database $::env(FIX_START)
+source [file join [file dirname [info script]] fix_session.tcl]
 source [file join [file dirname [info script]] readback_patch.tcl]
-
-proc report_slack {title} {
-  puts "readback_fix: $title"
-  foreach corner $::env(CORNERS) {
-    puts [format "readback_fix:   %-5s setup %8.1f ps  tns %10.1f ps  hold %8.1f ps" $corner \
-      [sta::worst_slack -corner $corner -max] \
-      [sta::total_negative_slack -corner $corner -max] \
-      [sta::worst_slack -corner $corner -min]]
-  }
-}
-
-# released database and its constraints
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-log_cmd read_db $::env(FIX_START)
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-log_cmd read_sdc $::env(TEABERRY_FLOW_SDC)
-set_propagated_clock [all_clocks]
-log_cmd source $::env(LAYER_PARASITICS_FILE)
-define_process_corner -ext_model_index 0 X
-
-set banned_cells {}
-set stream [open [file join $::env(ECO_KIT) banned_cells.txt]]
-foreach name [split [string trim [read $stream]] \n] {
-  if {[llength [get_lib_cells -quiet */$name]] > 0} {
-    lappend banned_cells $name
-  }
-}
-close $stream
-set_dont_use $banned_cells
-set_dont_use $::env(DONT_USE_CELLS)
 
 set frozen [dict create]
 foreach inst [$block getInsts] {
@@ -48,7 +21,7 @@ remove_fillers
 patch_readback
 patch_scan_out
 foreach inst $::patch_added {
-  if {[lsearch -exact $banned_cells [[$inst getMaster] getName]] >= 0} {
+  if {[lsearch -exact $::banned_cells [[$inst getMaster] getName]] >= 0} {
     error "readback_fix: [$inst getName] is a banned [[$inst getMaster] getName]"
   }
 }
@@ -103,26 +76,11 @@ foreach net [$block getNets] {
 puts "readback_fix: [llength $::patch_added] cells added, [llength $::patch_removed] removed,\
   $patched signal nets changed, $rerouted signal nets to route"
 
-# detailed route, then the route stage's repair on extraction
+# detailed route alone: the router keeps its pin access data for the rest of
+# a session, and a repair that adds cells before a second route in the same
+# session stopped it with a segmentation fault in pin access (run 16)
 source $::env(POST_DETAIL_ROUTE_TCL)
 set ::teaberry_route_logs 6_0_readback_fix*.log
-set all_args [list -output_drc $::env(REPORTS_DIR)/6_0_fix_route_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-teaberry_detailed_route $all_args
-source $::env(POST_DETAIL_ROUTE_TCL)
-check_antennas
-if {![design_is_routed]} {
-  error "readback_fix: unrouted nets after detailed route"
-}
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+teaberry_detailed_route [fix_route_args]
 write_chains $chains [file join $::env(RESULTS_DIR) scan_chains.txt]
-
-log_cmd filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-
-log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_slack "patched layout, raised capacitance"
+orfs_write_db $::env(RESULTS_DIR)/6_0_readback_fix.odb
