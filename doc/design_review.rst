@@ -251,7 +251,8 @@ F5 come from a review of the plan for release 1.1, a functional ECO on release 1
        that built it). Run 13's build record gives each part's time and machine. Run 15 rebuilt release 1.0 on a third
        machine at 14 threads: the flow's databases equal run 12's at every stage, and the kit update repeats run 12's
        router counts (30,794 after the first iteration) and timing, but its database differs from run 12's by 24
-       bytes, so the identity part signs it off with release 1.0's configuration.
+       bytes, so the identity part signs it off with release 1.0's configuration: in run 16 it gave SIGNOFF PASS with
+       the record check 20 of 20 (2,543 s). Run 16's fix part failed twice and wrote no stamp.
    * - F5
      - The plan asked the functional ECO to close the IR sweep with each SRAM 4 mW above its Liberty power, which
        reads 3.10% on VDD at the exponent register file on both release 1.0 databases. The grid and the pad feed set

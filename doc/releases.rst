@@ -24,5 +24,5 @@ here signed them off with ``signoff run --release``.
        gated with ``scan_en``. A functional ECO on release 1.0's kit-update database.
      - Not yet signed off. In run 13 the patch is placed and proved equivalent to RTL 1.1; its detailed routing with
        the untouched wires kept did not converge in runs 13 and 14 (run 14: 1,585 router markers after the router's
-       last iteration, where the new cells are crowded). The ECO now routes every net again; run 15 rebuilt release
-       1.0's databases for it.
+       last iteration, where the new cells are crowded). Run 15 rebuilt release 1.0's databases for it. In run 16 the
+       route of every net again converged to 0 violations, but the route after the repair on it did not finish.

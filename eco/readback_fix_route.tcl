@@ -1,12 +1,37 @@
 # make fix, second stage, in a session of its own on the first stage's
-# 6_0_readback_fix.odb: the route stage's repair on extraction and its
-# rounds (flow/route_fix.tcl), fill, and the slack on the kit update's RC
+# 6_0_readback_fix.odb: the route stage's repair on extraction
+# (flow/route_repair.tcl), the route of every net again, fill, and the slack
+# on the kit update's RC
 set fix_database $::env(RESULTS_DIR)/6_0_readback_fix.odb
 source [file join [file dirname [info script]] fix_session.tcl]
 
-set ::teaberry_route_logs 6_0_readback_fix*.log
-set all_args [fix_route_args]
+# The route stage's repair on the routed extraction, then every signal net
+# routed again along its guide. In run 16 the repair's 1,158 changed nets,
+# routed with every other wire kept, met pins without an access point and
+# did not converge, as the patch's nets had not in run 14, while the first
+# stage's route of every net reached 0 violations.
 source $::env(POST_DETAIL_ROUTE_TCL)
+set ::teaberry_route_logs 6_0_readback_fix*.log
+global_route -start_incremental
+set repaired [teaberry_route_repair]
+global_route -end_incremental
+set block [ord::get_db_block]
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+    error "readback_fix: net [$net getName] has no global route guide after the repair"
+  }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  incr rerouted
+}
+puts "readback_fix: [llength $repaired] signal nets changed by the repair, $rerouted signal nets to route"
+teaberry_detailed_route [fix_route_args]
+set markers [lindex [teaberry_marker_nets $::env(REPORTS_DIR)/6_0_fix_route_drc.rpt 0] 0]
+puts "readback_fix: $markers router markers after the second route"
+if {$markers > 0} {
+  error "readback_fix: $markers router markers left"
+}
 check_antennas
 if {![design_is_routed]} {
   error "readback_fix: unrouted nets after detailed route"

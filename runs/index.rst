@@ -163,3 +163,15 @@ and 12) under the kit update's raised capacitance.
      -
      - kit update: 30,794 router violations after the first iteration to 0, as run 12
      -
+   * - 16 release 1.1, every signal net routed again
+     - 1.1 (2085824, then 06b3c14)
+     - identity signed off with release 1.0's configuration; first route of every net to 0 violations; the route
+       after the repair stopped (a router fault in one session, not converging in a second), stopped at the end of
+       the session
+     - flow constraints, routed extraction: -203.7 before the repair (``scan_out[12]``), +13.5 estimated after it
+     -
+     - +2.95 ps FF before the repair, +5.0 estimated after it
+     -
+     - 30,987 router violations after the first iteration to 0 in seven; after the repair 1,997 in the third attempt's
+       second iteration when stopped
+     -

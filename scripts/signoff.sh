@@ -185,8 +185,15 @@ fix() {
   local partial=build/fix.partial
   local start=$REL10_BUILD/$REL10_ECO kit=$REL10_BUILD/eco/kit chains=$REL10_BUILD/$REL10_CHAINS
   local views=(6_final.odb 6_final.v 6_final.gds 6_final.def 6_final.spef 6_final.sdc scan_chains.txt)
-  local view
+  local view kept
+  # eco/fix.sh uses its first stage's database again while the stage's
+  # inputs are unchanged, so that alone outlives a failed attempt.
+  kept=$(mktemp -d)
+  mv "$partial/results/asap7/teaberry/fix/6_0_readback_fix".* "$kept" 2>/dev/null
   rm -rf "$partial"
+  mkdir -p "$partial/results/asap7/teaberry/fix"
+  mv "$kept"/* "$partial/results/asap7/teaberry/fix" 2>/dev/null
+  rmdir "$kept"
   make --no-print-directory fix FIX_START="$start" FIX_KIT="$kit" FIX_CHAINS="$chains" FIX_BUILD=$partial \
     NUM_CORES="$NUM_CORES" || return 1
   for view in "${views[@]}"; do

@@ -17,11 +17,16 @@ RTL. RTL 1.1 is applied as a functional ECO on release 1.0's kit-update database
 removed). Placed and before routing, the patch passes sign-off's equiv, rtl, structure, crossings and gatesim checks
 and the project's scan, reset, SLVT and floorplan checks, but its routing with the untouched wires kept did not
 converge in runs 13 and 14 (runs/13-release-1.1-eco.rst, runs/14-release-1.1-routing.rst; run 14 is `make signoff`
-at 7805b50). The ECO now routes every signal net again along its kept guide, with a setup repair on the routed
-extraction; that version has not run on the kit-update database, so release 1.1 has no routed database and no
-sign-off yet. Run 15 rebuilt release 1.0 on another machine at 14 threads: the frozen database is bit-identical to
-run 12's, and the kit update repeats every figure of run 12's stage, but its database differs from run 12's by 24
-bytes, so it must be signed off with release 1.0's configuration before the fix starts from it
+at 7805b50). In run 16 (runs/16-release-1.1-full-route.rst, at 2085824 and 06b3c14) the ECO routed every signal net
+again along its kept guide, and the router converged to 0 violations in seven iterations (67 min at 14 threads). The
+route stage's repair on that routing then added 24 cells for a `scan_out` path and four transitions of the patch,
+and routing its 1,158 changed nets with every other wire kept did not finish: once a router fault in the same
+session, once pins without an access point and 1,997 violations when the session ended. The ECO now routes every
+net again after the repair as well, and keeps its first stage's database while that stage's inputs are unchanged;
+this has not run yet, so release 1.1 has no finished database and no sign-off yet. Run 15 rebuilt release 1.0 on
+another machine at 14 threads: the frozen database is bit-identical to run 12's, and the kit update repeats every
+figure of run 12's stage, but its database differs from run 12's by 24 bytes; run 16's identity part signed it off
+with release 1.0's configuration (SIGNOFF PASS, record 20 of 20), so the fix may start from it
 (runs/15-release-1.0-rebuild.rst). The figures below are release 1.0's.
 
 Release 1.0 is commit 00274ee. Run 12 built it on a clean checkout: `make signoff NUM_CORES=14 RELEASE=1` rebuilt the
@@ -82,18 +87,23 @@ The hand-off views' arcs against the block's own STA are in doc/integration.rst 
   on the same clean build with the ECO part's commands; no single uninterrupted `make signoff` of 00274ee has run.
 - Release 1.0 has no read-back drop: there a fourth read-back request between the first and last weight beats of one
   tile hangs the weight stream for good (Teaberry-CMU interface, "Configuration packet").
-- **Release 1.1's ECO routing** (runs 13 to 15): with every untouched wire kept, the router's count stopped falling
-  at 1,585 markers from the fourth of its 20 iterations (run 14), and the route stage's repair round, which routed
-  the 18,747 nets within 1 um of them again, stopped at 2,425. The markers lie where the new cells are crowded: 45 of
-  the 196 new cells in one 10 um window whose cell area is 76% with them, in former filler sites under the kept M2 to
-  M4 wires of the weight input (runs/14/new_cell_density.txt, runs/14/router_markers.txt). Routing the 827 nets whose
-  wires cross a new cell as well raised the first iteration's count from 3,248 to 5,425 (run 13). The ECO therefore
-  routes every signal net again along the guides that it keeps from the kit update, so the frozen figures will count
-  every net as routed again, not hundreds. That version, with a setup repair to 5 ps on the routed extraction, has
-  not run on the kit-update database yet. One site of padding around each new cell did not spread them (run 15's
-  probe: 41 new cells at 74% in the densest window, against 45 at 76%), so it is not used.
+- **Release 1.1's ECO routing** (runs 13 to 16): with every untouched wire kept, the router's count stopped falling
+  at 1,585 markers (run 14), where 45 of the 196 new cells stand in one 10 um window at 76% cell area
+  (runs/14/new_cell_density.txt). With every signal net routed again along its kept guide it reached 0 violations
+  (run 16), so the frozen figures will count every net as routed again, not hundreds. The route stage's repair on
+  that routing added 24 cells (1,158 changed nets); in the same session the next route stopped with a segmentation
+  fault in the router's pin access, whose cause is not known, and in a session of its own those nets, routed with
+  every other wire kept, met two pins without an access point and stood at 1,997 violations when the session ended
+  (runs/16/fix_second_attempt.txt). The ECO's second stage now routes every net again after the repair and stops on
+  any marker left; it has not run. One site of padding around each new cell did not spread them (run 15's probe),
+  so it is not used.
+- Before the repair, on the routed extraction with the flow's constraints, `scan_out[12]` missed setup by 203.7 ps
+  through its new gate, whose second input comes from the scan enable's buffer tree, and four pins of the patch's
+  drop logic had transitions up to 460 ps (run 16). The global route's estimate had shown -8.1 ps at worst. Why the
+  estimate missed them by so much is not known.
 - The kit update's database, rebuilt at 14 threads on another machine (run 15), differs from run 12's by 24 bytes,
-  although its netlist and every figure of its stage equal run 12's; the cause is not known. Release 1.0's flow
+  although its netlist and every figure of its stage equal run 12's; the cause is not known. Release 1.0's
+  configuration signs it off (run 16's identity part, runs/16/identity_signoff.txt). Release 1.0's flow
   repeats bit for bit (runs 09, 12 and 15).
 - The timing views' shortest-path arcs are a second timing group flagged `min_delay_flag` beside each output's
   longest, and a `_min` library of their own. OpenSTA and OpenROAD keep only the first group between two pins, so they
