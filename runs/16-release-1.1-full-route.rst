@@ -7,7 +7,8 @@ then, after its fix part stopped, the fix part of 06b3c14 run by hand with its s
 (``bash scripts/stamp.sh build/stamps-16/fix.txt bash scripts/signoff.sh fix``, same settings). Machine: AMD EPYC,
 15 CPUs, 47 GiB. It is the first run of the ECO that routes every signal net again along the guides kept from the
 kit update. Release 1.1 still has no finished database and no sign-off: the fix part was stopped at the end of the
-session, in the second detailed route. Excerpts are in runs/16/.
+session, in the second detailed route, and a third start at b28d865 was stopped in its first iterations.
+Excerpts are in runs/16/.
 
 Parts before the fix
 --------------------
@@ -60,11 +61,18 @@ Changes after the run
 ---------------------
 
 - The second stage routes every signal net again after the repair, as the first stage does, since that route
-  converged and the partial ones did not (runs 14 and 16). It stops if a router marker is left. Not yet run.
+  converged and the partial ones did not finish (runs 14 and 16). It stops if a router marker is left.
 - eco/fix.sh keeps the first stage's database and scan chain list with the SHA-1 of what the stage read (start
   database, kit, chains, its scripts, the flow's settings and constraints, the router's binary, the thread count),
   and uses them again while those are unchanged, so a failed second stage does not cost the first stage's hour. The
-  fix part keeps them across a failed attempt. Not yet run.
+  fix part keeps them across a failed attempt.
+
+Both ran once at b28d865 (runs/16/fix_third_start.txt), with the fix part's stamp in build/stamps-16b. The first
+stage's database of the second attempt was kept: its list of inputs was written by hand with eco/fix.sh's own list of
+files, since that database was made at 06b3c14, and b28d865 changes none of those files. The second stage repeated
+the repair (24 cells added, 1,158 nets changed), found a guide for every net, and routed all 114,573 signal nets
+again: 30,771 violations after the first iteration, against 30,987 in the first stage. The run was stopped there to
+end the session, so whether this route converges is not shown.
 
 Not done in this run
 --------------------

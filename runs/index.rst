@@ -172,6 +172,6 @@ and 12) under the kit update's raised capacitance.
      -
      - +2.95 ps FF before the repair, +5.0 estimated after it
      -
-     - 30,987 router violations after the first iteration to 0 in seven; after the repair 1,997 in the third attempt's
-       second iteration when stopped
+     - 30,987 router violations after the first iteration to 0 in seven; after the repair, the changed nets alone:
+       1,997 when stopped; every net again (b28d865): 30,771 after the first iteration when stopped
      -

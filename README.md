@@ -22,8 +22,9 @@ again along its kept guide, and the router converged to 0 violations in seven it
 route stage's repair on that routing then added 24 cells for a `scan_out` path and four transitions of the patch,
 and routing its 1,158 changed nets with every other wire kept did not finish: once a router fault in the same
 session, once pins without an access point and 1,997 violations when the session ended. The ECO now routes every
-net again after the repair as well, and keeps its first stage's database while that stage's inputs are unchanged;
-this has not run yet, so release 1.1 has no finished database and no sign-off yet. Run 15 rebuilt release 1.0 on
+net again after the repair as well (30,771 violations after the first iteration when the session ended), and keeps
+its first stage's database while that stage's inputs are unchanged, so release 1.1 has no finished database and no
+sign-off yet. Run 15 rebuilt release 1.0 on
 another machine at 14 threads: the frozen database is bit-identical to run 12's, and the kit update repeats every
 figure of run 12's stage, but its database differs from run 12's by 24 bytes; run 16's identity part signed it off
 with release 1.0's configuration (SIGNOFF PASS, record 20 of 20), so the fix may start from it
@@ -95,7 +96,7 @@ The hand-off views' arcs against the block's own STA are in doc/integration.rst 
   fault in the router's pin access, whose cause is not known, and in a session of its own those nets, routed with
   every other wire kept, met two pins without an access point and stood at 1,997 violations when the session ended
   (runs/16/fix_second_attempt.txt). The ECO's second stage now routes every net again after the repair and stops on
-  any marker left; it has not run. One site of padding around each new cell did not spread them (run 15's probe),
+  any marker left; it was stopped after its first iteration (30,771 violations, runs/16/fix_third_start.txt). One site of padding around each new cell did not spread them (run 15's probe),
   so it is not used.
 - Before the repair, on the routed extraction with the flow's constraints, `scan_out[12]` missed setup by 203.7 ps
   through its new gate, whose second input comes from the scan enable's buffer tree, and four pins of the patch's
