@@ -44,8 +44,9 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 lappend chains [lmap entry [lsort -integer -index 1 [lmap inst $safety_flops {placed_at $inst}]] {lindex $entry 0}]
 
 set scan_out_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
-if {$scan_out_gate eq "NULL"} {
-  error "scan: no AND2x2_ASAP7_75t_L for the scan_out ports"
+set scan_out_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+if {$scan_out_gate eq "NULL" || $scan_out_buffer eq "NULL"} {
+  error "scan: no AND2x2_ASAP7_75t_L or BUFx2_ASAP7_75t_L for the scan_out ports"
 }
 set scan_enable [[$block findBTerm scan_en] getNet]
 
@@ -87,21 +88,29 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   }
 
   # The flow buffered the ports before this stitch, so each scan_out gets
-  # its own gate here, placed at the port; the resizer sizes it and the
-  # detailed placer legalizes it. The gate holds scan_out low outside shift,
-  # where the last flop of a chain may have no reset.
+  # its own gate and port buffer here, both placed at the port; the resizer
+  # sizes them and the detailed placer legalizes them. The gate holds
+  # scan_out low outside shift, where the last flop of a chain may have no
+  # reset, and the buffer stands between the gate and the port, as sign-off's
+  # electrical check asks of every port that switches.
   set gate [odb::dbInst_create $block $scan_out_gate "scan_out_gate_$chain"]
+  set buffer [odb::dbInst_create $block $scan_out_buffer "scan_out_buffer_$chain"]
+  set gated_net [odb::dbNet_create $block "scan_out_chain_$chain"]
   set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $scan_enable
-  [$gate findITerm Y] connect $out_net
+  [$gate findITerm Y] connect $gated_net
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $out_net
   $port connect $out_net
   set pin_box [[lindex [$port getBPins] 0] getBBox]
   set core [$block getCoreArea]
-  set gate_x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$gate getMaster] getWidth])}]
-  set gate_y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$gate getMaster] getHeight])}]
-  $gate setLocation $gate_x $gate_y
-  $gate setPlacementStatus PLACED
+  foreach cell [list $gate $buffer] {
+    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$cell getMaster] getWidth])}]
+    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$cell getMaster] getHeight])}]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
 }
 
 # flops that stay out of the chains

@@ -187,9 +187,11 @@ fix() {
   local views=(6_final.odb 6_final.v 6_final.gds 6_final.def 6_final.spef 6_final.sdc scan_chains.txt)
   local view kept
   # eco/fix.sh uses its first stage's database again while the stage's
-  # inputs are unchanged, so that alone outlives a failed attempt.
+  # inputs are unchanged, so that alone outlives a failed attempt, or is
+  # taken from the last finished fix.
   kept=$(mktemp -d)
-  mv "$partial/results/asap7/teaberry/fix/6_0_readback_fix".* "$kept" 2>/dev/null
+  mv "$partial/results/asap7/teaberry/fix/6_0_readback_fix".* "$kept" 2>/dev/null ||
+    cp "$FIX_RESULTS/6_0_readback_fix".* "$kept" 2>/dev/null
   rm -rf "$partial"
   mkdir -p "$partial/results/asap7/teaberry/fix"
   mv "$kept"/* "$partial/results/asap7/teaberry/fix" 2>/dev/null
