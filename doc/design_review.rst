@@ -252,7 +252,9 @@ F5 come from a review of the plan for release 1.1, a functional ECO on release 1
        machine at 14 threads: the flow's databases equal run 12's at every stage, and the kit update repeats run 12's
        router counts (30,794 after the first iteration) and timing, but its database differs from run 12's by 24
        bytes, so the identity part signs it off with release 1.0's configuration: in run 16 it gave SIGNOFF PASS with
-       the record check 20 of 20 (2,543 s). Run 16's fix part failed twice and wrote no stamp.
+       the record check 20 of 20 (2,543 s). Run 16's fix part failed twice and wrote no stamp. Run 18 ran the fix,
+       its sign-off, own checks and the checks after them at 887f1c3 on the same build folder, with the first stage's
+       routed database of run 16 used again by the SHA-1 of its inputs (runs/18/build_record.txt).
    * - F5
      - The plan asked the functional ECO to close the IR sweep with each SRAM 4 mW above its Liberty power, which
        reads 3.10% on VDD at the exponent register file on both release 1.0 databases. The grid and the pad feed set
@@ -260,4 +262,6 @@ F5 come from a review of the plan for release 1.1, a functional ECO on release 1
      - medium
      - ``ir_offsets_sram_liberty`` stays listed for every database of release 1.1, and the README says that release
        1.1 is not signed off as a whole for that reason. A grid change is a release of its own.
-     - The sweep on the release 1.1 database, run and reported by ``make signoff`` (run 13).
+     - The sweep on the release 1.1 database, run and reported by ``make signoff``'s checks after the sign-off: run 18
+       gives 3.10% on VDD and 2.89% on VSS with each SRAM 4 mW above its Liberty power (listed, open), and 1.46% on VDD and 1.45% on VSS with every SRAM at
+       4 mW (runs/18/ir_offsets_fix_signoff.txt, runs/18/ir_offsets_fix_fixed.txt).

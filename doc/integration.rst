@@ -85,9 +85,9 @@ Timing views
 
 ``make views`` writes the hand-off views of a routed database into one folder: GDS, abstract LEF, netlist
 (6_final.v), SPEF, a Liberty timing model for each of the slow and fast corners, and stand-alone constraints for the
-``func`` and ``shift`` modes. ``make signoff`` writes the views of the frozen database into build/views/frozen and
-those of the kit update's ECO into build/views/eco. A chip built with the updated kit takes the ECO's views, since the
-frozen database holds cells that the update bans.
+``func`` and ``shift`` modes. ``make signoff`` writes the views of release 1.1's database into
+build/checks/fix_own/views. Release 1.0's views (build/views/frozen and build/views/eco) are made by release 1.0's
+own files at 00274ee. A chip built with the updated kit takes release 1.1's views.
 
 .. list-table::
    :header-rows: 1
@@ -142,102 +142,102 @@ figures are in ps.
      - figures from
    * - slow
      - ``res_tvalid`` clock-to-output
-     - 471.9
-     - 474.8
-     - 592.5
-     - 595.3
-     - run 12 kit-update database
+     - 475.8
+     - 478.7
+     - 593.3
+     - 596.1
+     - run 18 release 1.1 database
    * - slow
      - ``res_tdata[0]`` clock-to-output
-     - 519.5
-     - 521.3
-     - 542.4
-     - 543.9
-     - run 12 kit-update database
+     - 519.3
+     - 521.0
+     - 541.9
+     - 543.4
+     - run 18 release 1.1 database
    * - slow
      - ``act_tready`` clock-to-output
-     - 468.4
-     - 469.7
-     - 762.8
-     - 764.1
-     - run 12 kit-update database
+     - 469.2
+     - 470.5
+     - 762.1
+     - 763.3
+     - run 18 release 1.1 database
    * - slow
      - ``wgt_tready`` clock-to-output
-     - 541.3
-     - 542.8
-     - 709.4
-     - 710.6
-     - run 12 kit-update database
+     - 541.0
+     - 542.4
+     - 708.7
+     - 709.8
+     - run 18 release 1.1 database
    * - slow
      - ``fault_valid`` clock-to-output (``safety_clk``)
-     - 220.4
-     - 228.5
-     - 253.6
-     - 262.0
-     - run 12 kit-update database
+     - 219.6
+     - 227.7
+     - 252.5
+     - 260.9
+     - run 18 release 1.1 database
    * - slow
      - ``act_*`` input, hold as min and setup as max
-     - 222.7
-     - 223.7
-     - 2.3
-     - 1.1
-     - run 12 kit-update database
+     - 224.2
+     - 225.1
+     - 0.4
+     - -0.8
+     - run 18 release 1.1 database
    * - slow
      - ``wgt_*`` input, hold as min and setup as max
-     - 223.3
-     - 224.2
-     - 161.5
-     - 160.3
-     - run 12 kit-update database
+     - 227.6
+     - 228.5
+     - 153.0
+     - 151.9
+     - run 18 release 1.1 database
    * - fast
      - ``res_tvalid`` clock-to-output
-     - 276.1
-     - 273.2
-     - 351.6
+     - 278.2
+     - 275.3
+     - 351.7
      - 348.6
-     - run 12 kit-update database
+     - run 18 release 1.1 database
    * - fast
      - ``res_tdata[0]`` clock-to-output
-     - 299.2
-     - 295.2
-     - 308.3
-     - 303.9
-     - run 12 kit-update database
+     - 299.4
+     - 295.4
+     - 308.5
+     - 304.2
+     - run 18 release 1.1 database
    * - fast
      - ``act_tready`` clock-to-output
-     - 273.4
-     - 269.0
-     - 434.5
-     - 429.9
-     - run 12 kit-update database
+     - 274.1
+     - 269.7
+     - 433.8
+     - 429.2
+     - run 18 release 1.1 database
    * - fast
      - ``wgt_tready`` clock-to-output
-     - 313.4
-     - 309.0
-     - 408.5
-     - 403.9
-     - run 12 kit-update database
+     - 313.6
+     - 309.2
+     - 408.1
+     - 403.4
+     - run 18 release 1.1 database
    * - fast
      - ``fault_valid`` clock-to-output (``safety_clk``)
-     - 119.3
-     - 123.1
-     - 138.8
-     - 142.5
-     - run 12 kit-update database
+     - 118.8
+     - 122.6
+     - 139.3
+     - 143.0
+     - run 18 release 1.1 database
    * - fast
      - ``act_*`` input, hold as min and setup as max
-     - 149.7
-     - 144.9
-     - -18.3
-     - -13.7
-     - run 12 kit-update database
+     - 150.8
+     - 145.9
+     - -20.3
+     - -15.7
+     - run 18 release 1.1 database
    * - fast
      - ``wgt_*`` input, hold as min and setup as max
-     - 150.8
-     - 146.0
-     - 53.4
-     - 58.0
-     - run 12 kit-update database
+     - 153.8
+     - 148.9
+     - 50.7
+     - 55.4
+     - run 18 release 1.1 database
 
 The block's constraints count the port budgets from the mean clock arrival at the registers, through the sign-off
 tool's ``at_mean_arrival``, which picks the register nearest the mean on the built tree. A chip's timer lacks it, so
@@ -262,50 +262,50 @@ block's own session. The check runs a second time on a copy of the ``func`` cons
      - figures from
    * - ``func``
      - worst port setup slack
-     - 37.46
-     - 37.46
-     - run 12 kit-update database
+     - 13.51
+     - 13.51
+     - run 18 release 1.1 database
    * - ``func``
      - worst port hold slack
-     - 25.81
-     - 25.81
-     - run 12 kit-update database
+     - 26.66
+     - 26.66
+     - run 18 release 1.1 database
    * - ``func``
      - worst setup slack between registers
-     - 25.56
-     - 25.56
-     - run 12 kit-update database
+     - 13.95
+     - 13.95
+     - run 18 release 1.1 database
    * - ``func``
      - worst hold slack between registers
-     - 26.99
-     - 26.99
-     - run 12 kit-update database
+     - 27.65
+     - 27.65
+     - run 18 release 1.1 database
    * - ``shift``
      - worst port setup slack
-     - 836.31
-     - 836.31
-     - run 12 kit-update database
+     - 836.57
+     - 836.57
+     - run 18 release 1.1 database
    * - ``shift``
      - worst port hold slack
-     - 34.13
-     - 34.13
-     - run 12 kit-update database
+     - 34.80
+     - 34.80
+     - run 18 release 1.1 database
    * - ``shift``
      - worst setup slack between registers
-     - 611.71
-     - 611.71
-     - run 12 kit-update database
+     - 609.14
+     - 609.14
+     - run 18 release 1.1 database
    * - ``shift``
      - worst hold slack between registers
-     - 32.76
-     - 32.76
-     - run 12 kit-update database
+     - 32.24
+     - 32.24
+     - run 18 release 1.1 database
 
 The views have these known limits:
 
-- The models carry no on-chip variation derate. Against the derated block the input setup checks are 30 to 37 ps
-  short at the slow corner and 23 to 26 ps at the fast one, the hold checks 22 ps and 8 ps short, and the shortest
-  ``res_tvalid`` arc 21 ps and 17 ps long. arcs_slow.txt and arcs_fast.txt give the derated block beside the others.
+- The models carry no on-chip variation derate. On run 18's release 1.1 database, against the derated block, the
+  input setup checks are 30 to 38 ps short at the slow corner and 23 to 26 ps at the fast one, the hold checks 22 ps
+  and 8 ps short, and the shortest ``res_tvalid`` arc 21 ps and 17 ps long. arcs_slow.txt and arcs_fast.txt give the derated block beside the others.
 - The data inputs keep their BUFx2 driving cell of the port budgets.
 - The reference registers are those nearest the mean arrival at the slow corner. Sign-off picks its register at each
   corner on its own, so at the fast corner the written constraints may count from another register than sign-off's,

@@ -19,10 +19,10 @@ here signed them off with ``signoff run --release``.
        SIGNOFF PASS each. Listed as open: ``scan_out`` after reset and the IR sweep with the SRAMs at their Liberty
        power.
    * - 1.1
-     - not yet released
-     - RTL 1.1: a read-back request that would hang the weight stream is dropped and counted, and ``scan_out`` is
-       gated with ``scan_en``. A functional ECO on release 1.0's kit-update database.
-     - Not yet signed off. In run 13 the patch is placed and proved equivalent to RTL 1.1; its detailed routing with
-       the untouched wires kept did not converge in runs 13 and 14 (run 14: 1,585 router markers after the router's
-       last iteration, where the new cells are crowded). Run 15 rebuilt release 1.0's databases for it. In run 16 the
-       route of every net again converged to 0 violations, but the route after the repair on it did not finish.
+     - 887f1c3
+     - RTL 1.1: a read-back request that would hang the weight stream (a fourth between the first and last weight
+       beats of one tile, which release 1.0 leaves waiting for good) is dropped and counted in the next read-back
+       word, and ``scan_out`` is gated with ``scan_en`` behind its port buffer, so it is known after reset. A
+       functional ECO on release 1.0's kit-update database, with every signal net routed again.
+     - Run 18: signoff/teaberry_fix.toml on the release 1.1 database, SIGNOFF PASS (31 checks, record 20 of 20), and
+       the project's own checks passed. Listed as open: the IR sweep with the SRAMs at their Liberty power.

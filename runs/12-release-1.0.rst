@@ -1,5 +1,5 @@
 Run 12: release 1.0, the clean build and both databases' release sign-off
-========================================================================
+=========================================================================
 
 Run 12 builds release 1.0 from commit 00274ee. On a clean checkout with an empty build folder, ``make signoff
 NUM_CORES=14 RELEASE=1`` started at 12:49. By 17:19 it had built the frozen block from synthesis to GDS, run the

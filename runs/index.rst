@@ -175,3 +175,23 @@ and 12) under the kit update's raised capacitance.
      - 30,987 router violations after the first iteration to 0 in seven; after the repair, the changed nets alone:
        1,997 when stopped; every net again (b28d865): 30,771 after the first iteration when stopped
      -
+   * - 17 release 1.1, first routed and repaired database
+     - 1.1 (79cd098)
+     - fix part passed (first stage kept, every net routed again after the repair); sign-off failed on port buffers
+       at the 16 ``scan_out`` ports
+     - sign-off: +9.7 (func, SS)
+     - 0
+     - +4.1 ps FF
+     -
+     - 0 router markers; DRC deck 0
+     - 15,405
+   * - 18 release 1.1, signed off
+     - 1.1 (887f1c3)
+     - ``signoff run signoff/teaberry_fix.toml --release``: SIGNOFF PASS, 31 checks; own checks passed but the
+       listed IR sweep
+     - sign-off: +13.5 (func, SS)
+     - 0
+     - +4.2 ps FF
+     -
+     - 0 router markers; DRC deck 0
+     - 15,406
