@@ -7,10 +7,11 @@ the chip must provide and respect. The ports and their protocols are specified i
 Clocks and resets
 -----------------
 
-``clk`` runs at 943 ps and ``safety_clk`` at 4.0 ns, asynchronous to each other. Each reset is active low and may be
-asserted and released at any time, without a clock: the synchronizer clears at once and holds its domain in reset for
-two edges of the domain's clock after the release. A reset of one domain alone is allowed; the Teaberry-CMU interface ("Resets") states what each side sees.
-The block contains its own reset synchronizers, so the chip's reset tree needs no release timing at the block.
+``clk`` runs at 943 ps and ``safety_clk`` at 4.0 ns, asynchronous to each other. Each reset is active low. Its
+assertion acts at once, without a clock edge, and the synchronizer holds its domain in reset for two edges of the
+domain's clock after the release. A reset of one domain alone is allowed. The Teaberry-CMU interface ("Resets") states
+which clocks must run while a reset is low and what each side sees. The block contains its own reset synchronizers, so
+the chip's reset tree needs no release timing at the block.
 
 Port timing
 -----------

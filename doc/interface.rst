@@ -165,7 +165,8 @@ Flow control
 ~~~~~~~~~~~~
 
 A tile holds one of the four descriptor slots and its P entries of the 128-entry weight store until its drain ends,
-after its column check, and a read-back request holds a slot until its word has left. ``wgt_tready`` is low only for
+after its column check, and a read-back request holds a slot until the drain hands its word to the result output,
+whose buffer holds two words. ``wgt_tready`` is low only for
 the reasons below. The first three stop or slow the drain, so that the
 stream then waits as under tile flow.
 
@@ -190,16 +191,19 @@ stream then waits as under tile flow.
 A wait for a slot or an entry ends when the drain of the oldest tile ends. From the moment that tile becomes the oldest,
 its first slice arrives in D cycles, and its first data row is issued 10 cycles after the slice's last row. Its passes
 start at most max(D + 1, 16) cycles apart, so the last row of its last pass is issued (P - 1) x max(D + 1, 16) + D - 1
-cycles after its first, and is released 38 cycles after its issue (Teaberry-CMU specification, "Latency and loops").
+cycles after its first, and is released 38 cycles after its issue. With P > 1 the drain takes two rows in every three
+cycles while the last pass runs (Teaberry-CMU specification, "Latency and loops"), which adds up to ceil(D / 3) cycles.
 Each row that fails its first check adds a recompute. The pass in flight ends first, which takes at most 257 cycles,
 and the row then runs through P passes 16 cycles apart and is released 38 cycles after its last issue. With r failing
 rows, the wait lasts at most
 
-    H = 2D + 47 + (P - 1) x max(D + 1, 16) + r x (16P + 295) cycles of ``clk``,
+    H = 2D + 47 + (P - 1) x max(D + 1, 16) + d + r x (16P + 295) cycles of ``clk``,
+
+with d = ceil(D / 3) for P > 1 and d = 0 for P = 1,
 
 and a few cycles more for the column check. The self-test arms one row a tile, and other rows fail only with a fault in
 the block or with tolerances below the rounding of the accumulation. With r = 1 and D x P = 256, H is largest at D = 4
-and P = 64, 8 + 47 + 1008 + 1319 = 2382 cycles. No packet sequence holds ``wgt_tready`` low for longer than 2400
+and P = 64, 8 + 47 + 1008 + 2 + 1319 = 2384 cycles. No packet sequence holds ``wgt_tready`` low for longer than 2400
 cycles (2.26 us) while ``res_tready`` and ``fault_ready`` are high, activations keep up (a row is offered in every
 cycle) and no tile has more than one failing row.
 
@@ -259,7 +263,7 @@ Unlisted bits are ignored. The fields are handled in this order:
 2. With ``arm`` set, the injection fields replace any armed injection that no tile has taken yet.
 3. With ``readback`` set, a read-back word is queued.
 
-A read-back request takes one of the four tile descriptor slots until its word has left. When all four are in use it
+A read-back request takes one of the four tile descriptor slots (see "Flow control"). When all four are in use it
 waits for a slot, except in one state: the oldest slot holds a tile whose weight tiles have not all arrived (from the
 first beat of its first weight tile to the last beat of its last). That tile's drain, the only way to free a slot,
 waits for weight tiles behind the request, so the request is dropped instead. A dropped request queues no word and
@@ -363,7 +367,7 @@ The fault port presents one 32-bit record per event, in the order the events hap
      - 0
 
 A row record is issued once the row's recompute has been checked, before the row leaves. A column record is issued
-after the tile's last row has left. A tile with an uncorrectable row still gets its column check. A tile with an overflow
+after the tile's last row has left the drain; that row may still wait in the result port's two-word buffer. A tile with an uncorrectable row still gets its column check. A tile with an overflow
 row gets none.
 
 The records cross to ``safety_clk`` through an eight-entry FIFO. When it is full, the drain waits, so no record is
@@ -403,13 +407,16 @@ Throughput
 A pass issues D + 1 rows (the checksum row and D data rows) on consecutive cycles, and passes follow one another
 without an idle cycle, with a minimum pass period of 16 cycles. A stream of tiles with D = 256 and P = 1 therefore
 takes 257 cycles a tile when both input streams keep up. The minimum periods are derived in the specification
-(section "Passes and tiles").
+(section "Passes and tiles"). A read-back request after every single-pass tile makes tile m + 2 wait for tile m's
+drain, and a tile then takes about D + 24 cycles; multi-pass tiles keep their rate.
 
 Resets
 ------
 
 Each domain has its own reset. Asserting it is asynchronous, and the release is synchronized in its domain (two
-stages).
+stages). Each reset clears both sides of the fault FIFO, each side at an edge of its own clock, so both clocks must run
+for at least two cycles while either reset is low, before it is released. A clock may stop only while its own
+domain's reset is low.
 
 .. list-table::
    :header-rows: 1
@@ -421,8 +428,9 @@ stages).
        configuration and counts return to their reset values. The fault FIFO is emptied on both sides: records that the
        safety side has not read are lost, and ``fault_valid`` falls within three ``safety_clk`` cycles.
    * - ``safety_rst_n`` low
-     - ``fault_valid`` falls at once. The FIFO is emptied on both sides. The core side discards records while the safety
-       side is in reset, and the drain does not wait for them. Core traffic goes on.
+     - ``fault_valid`` falls at once. The FIFO is emptied on both sides. Records that the drain issues before the release
+       has passed the core side's two-stage synchronizer are discarded, and the drain does not wait for them; later
+       ones are delivered. Core traffic goes on.
    * - either released
      - the first cycle after the synchronized release may carry a transfer on every port of that domain
 
@@ -434,4 +442,4 @@ Scan
 ``scan_en`` high selects shift. Chains 0 to 14 hold the ``clk`` registers, chain 15 the ``safety_clk`` registers.
 Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. The flip-flops' scan outputs are inverted (the library's scan
 flip-flop has only QN), so a chain of L flip-flops returns the bit shifted in L cycles earlier, inverted where L is odd.
-The length of each chain is given with the netlist.
+The length of each chain is given with the netlist. While ``scan_en`` is 0, ``scan_out`` is 0.

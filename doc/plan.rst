@@ -339,7 +339,7 @@ previous token, 4 cycles. PMIN = 16 covers both with margin, and passes of D + 1
 measures 16 cycles a pass at D = 8, P = 8 and 65 cycles a pass at D = 64, P = 4.
 
 Small tiles are limited by the release loop instead. Row r of a half is written for tile m + 2 only after tile m has
-released it, and a row is released 38 cycles after its issue. With P = 1 two tiles are in flight for each half, so a
+released it, and a row of a single-pass tile is released 38 cycles after its issue. With P = 1 two tiles are in flight for each half, so a
 tile of D rows takes about (D + 1 + 38) / 2 cycles or D + 1, whichever is longer, plus the cycles that the stream
 needs around a tile boundary. The bench measures 31 cycles a tile at D = 16, P = 1.
 
@@ -351,7 +351,12 @@ pass that waits for its slice starts 5 cycles after the slice's last activation 
 cycles later, so the first data row is issued in cycle t, 10 cycles after that beat. Rows 0 and 1 are done in cycles
 t + 22 and t + 23, the drain reads their word in cycle t + 25, and row 0 reaches the result port 13 cycles later, in
 cycle t + 38. The first row of such a tile therefore leaves the result port 48 cycles after the tile's last activation
-beat while the port is ready. If the scaling units read on every row, the drain waits for the end of the pass instead.
+beat while the port is ready. A single-pass tile's pass reads no accumulator word, so the drain reads the word in
+cycle t + 24 and the first row leaves after 47 cycles, or after 46 at D = 1, whose word holds row 0 alone.
+
+While the last pass of a tile with P > 1 runs, the drain takes two rows in every three cycles. It asks all five columns
+for a word pair and waits for every grant before it asks for the next, and neighbouring columns have their free read
+cycles on opposite parities. Once the pass has ended, and in single-pass tiles, it takes a row every cycle.
 
 The column check reports after the tile's last row has left, once the last row's values are in the column sums and
 the sums have been compared.
