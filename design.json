@@ -83,7 +83,7 @@
       "+test=reset_core",
       "+test=reset_safety",
       "+test=inject",
-      "+test=range",
+      "+test=range +then=saturate",
       "+test=malformed",
       "+test=random +seed=1 +then=random_readback"
     ]

@@ -6,7 +6,8 @@ and mode changes, and the area, timing and power budgets. Each finding below was
 was changed before the RTL was written. The last column names the bench run (``+test=NAME`` of the top-level testbench)
 or the flow run that covers the finding, and its state. R15 to R20 come from a second reading of the plan after the RTL
 existed. Each was worked through the design as it stood, and where it held, the test that shows it was added. F1 to
-F5 come from a review of the plan for release 1.1, a functional ECO on release 1.0's kit-update database.
+F5 come from a review of the plan for release 1.1, a functional ECO on release 1.0's kit-update database. G1 was found
+on release 1.1's RTL and is mended in release 1.2, which is laid out again.
 
 .. list-table::
    :header-rows: 1
@@ -167,9 +168,11 @@ F5 come from a review of the plan for release 1.1, a functional ECO on release 1
        (2^129) saturates. An overflow test on the data columns alone would check 4 x 2^17 units against the saturated
        checksum column, fail the row twice and report it uncorrectable.
      - medium
-     - None needed. A saturated checksum column makes the row overflowed, so it leaves once with the overflow flag, with
-       no recompute and no record, and the tile gets no column check.
-     - The model test of a saturated checksum column and ``range`` (the same row), compared with the model: passing.
+     - None needed. A saturated checksum column makes the row overflowed. The row is recomputed, gives the same values
+       twice and leaves with the overflow and recomputed flags and no record, and the column check leaves out the
+       checksum column.
+     - The model test of a saturated checksum column, ``range`` and ``saturate`` (the same row, with the data columns'
+       column check applied), compared with the model.
    * - R19
      - Both exponent adders compute ea + ew from the same operands. Synthesis merges equal cells with equal inputs,
        so one adder could feed both sums. The injection is applied after the adder, so the self-test still reports a
@@ -265,3 +268,16 @@ F5 come from a review of the plan for release 1.1, a functional ECO on release 1
      - The sweep on the release 1.1 database, run and reported by ``make signoff``'s checks after the sign-off: run 18
        gives 3.10% on VDD and 2.89% on VSS with each SRAM 4 mW above its Liberty power (listed, open), and 1.46% on VDD and 1.45% on VSS with every SRAM at
        4 mW (runs/18/ir_offsets_fix_signoff.txt, runs/18/ir_offsets_fix_fixed.txt).
+   * - G1
+     - One row, C = 4, every w(k, n) = 100, ew = 236, every a(k) = 40, ea = 127, so each column is 32000 x 2^109, and a
+       transient injection at bit 20 of column 0 makes its integer 32000 - 2^20, whose exponent saturates. The row held
+       a saturated value, so it skipped its row check and left with the overflow flag and no record, and its tile lost
+       the column check: a fault that saturates a value was neither corrected nor reported.
+     - high
+     - A row with a saturated value fails its first check and is recomputed. A recompute that is not overflowed gets the
+       row check, so the fault is corrected and recorded. One that is overflowed again is compared with the first
+       result, and only the same result twice without an exponent mark leaves as a true overflow, with no record. The
+       column check leaves out only the columns that hold a saturated value. A persistent injection that saturates is
+       the stated exception (Teaberry-CMU specification, "Self-test injection").
+     - ``saturate`` (this case, every column target at bit 20, persistent injections, R18's row, and checksum row
+       injections beside saturated checksum columns), compared with the model; it fails on release 1.1's RTL.

@@ -188,24 +188,24 @@ stream then waits as under tile flow.
    * - core reset
      - ``rst_n`` is low
 
-A wait for a slot or an entry ends when the drain of the oldest tile ends. From the moment that tile becomes the oldest,
-its first slice arrives in D cycles, and its first data row is issued 10 cycles after the slice's last row. Its passes
-start at most max(D + 1, 16) cycles apart, so the last row of its last pass is issued (P - 1) x max(D + 1, 16) + D - 1
-cycles after its first, and is released 38 cycles after its issue. With P > 1 the drain takes two rows in every three
-cycles while the last pass runs (Teaberry-CMU specification, "Latency and loops"), which adds up to ceil(D / 3) cycles.
-Each row that fails its first check adds a recompute. The pass in flight ends first, which takes at most 257 cycles,
-and the row then runs through P passes 16 cycles apart and is released 38 cycles after its last issue. With r failing
-rows, the wait lasts at most
+A wait for a slot or an entry ends when the drain of the oldest tile ends. From the moment that tile becomes the
+oldest, its first slice arrives in D cycles, and its first data row is issued 10 cycles after the slice's last row.
+Its passes start at most max(D + 1, 16) cycles apart, so the last row of its last pass is issued (P - 1) x max(D + 1,
+16) + D - 1 cycles after its first, and is released 38 cycles after its issue. With P > 1 the drain takes two rows in
+every three cycles while the last pass runs (Teaberry-CMU specification, "Latency and loops"), which adds up to ceil(D
+/ 3) cycles. Each row that fails its first check, a row with a value of the largest finite magnitude among them, adds
+a recompute. The pass in flight ends first, which takes at most 257 cycles, and the row then runs through P passes 16
+cycles apart and is released 38 cycles after its last issue. With r failing rows, the wait lasts at most
 
     H = 2D + 47 + (P - 1) x max(D + 1, 16) + d + r x (16P + 295) cycles of ``clk``,
 
 with d = ceil(D / 3) for P > 1 and d = 0 for P = 1,
 
-and a few cycles more for the column check. The self-test arms one row a tile, and other rows fail only with a fault in
-the block or with tolerances below the rounding of the accumulation. With r = 1 and D x P = 256, H is largest at D = 4
-and P = 64, 8 + 47 + 1008 + 2 + 1319 = 2384 cycles. No packet sequence holds ``wgt_tready`` low for longer than 2400
-cycles (2.26 us) while ``res_tready`` and ``fault_ready`` are high, activations keep up (a row is offered in every
-cycle) and no tile has more than one failing row.
+and a few cycles more for the column check. The self-test arms one row a tile, and other rows fail only with a fault
+in the block, with tolerances below the rounding of the accumulation, or with values that saturate. With r = 1 and D x
+P = 256, H is largest at D = 4 and P = 64, 8 + 47 + 1008 + 2 + 1319 = 2384 cycles. No packet sequence holds
+``wgt_tready`` low for longer than 2400 cycles (2.26 us) while ``res_tready`` and ``fault_ready`` are high,
+activations keep up (a row is offered in every cycle) and no tile has more than one failing row.
 
 Configuration packet
 --------------------
@@ -322,12 +322,14 @@ Column n (0 to 3) is in bits 32n+31:32n as an IEEE 754 single, never a NaN, infi
    * - 0
      - read-back word (the other bits are 0)
    * - 1
-     - overflow: some column of the row, or the row's checksum column, holds the largest finite magnitude; the row
-       check was not applied
+     - overflow: some column of the row, or the row's checksum column, holds the largest finite magnitude. Such a row
+       is always recomputed (bit 2), and with bit 3 clear its two results agreed
    * - 2
-     - recomputed: the row failed its first check, or an exponent sum compare marked it, and was recomputed
+     - recomputed: the row failed its first check, held a value of the largest finite magnitude, or an exponent sum
+       compare marked it, and was recomputed
    * - 3
-     - uncorrectable: the recomputed row failed its check again; the values are those of the recompute
+     - uncorrectable: the recomputed row failed its check again, or, where it holds a value of the largest finite
+       magnitude, differs from the first result; the values are those of the recompute
    * - 4
      - framing: a weight or activation beat of this tile broke the framing rules
    * - 7:5
@@ -349,7 +351,8 @@ The fault port presents one 32-bit record per event, in the order the events hap
      - 0: row corrected by recompute; 1: row uncorrectable; 2: column check mismatch; 3: weight index mismatch at a swap
    * - 2
      - ``checksum``
-     - a row record: the row sum disagreed with the checksum column at the first check
+     - a row record: at the first check the row sum disagreed with the checksum column, or a value of the row had the
+       largest finite magnitude
    * - 3
      - ``exponent``
      - a row record: the two exponent sum copies disagreed during the tile's passes
@@ -366,9 +369,12 @@ The fault port presents one 32-bit record per event, in the order the events hap
      -
      - 0
 
-A row record is issued once the row's recompute has been checked, before the row leaves. A column record is issued
-after the tile's last row has left the drain; that row may still wait in the result port's two-word buffer. A tile with an uncorrectable row still gets its column check. A tile with an overflow
-row gets none.
+A row record is issued once the row's recompute has been checked, before the row leaves. A row that held a value of
+the largest finite magnitude, was not marked by an exponent compare and gave the same result twice leaves without a
+record (Teaberry-CMU specification, "Drain and checks"). A column record is issued after the tile's last row has left
+the drain; that row may still wait in the result port's two-word buffer. A tile with an uncorrectable row still gets
+its column check. A column that holds a value of the largest finite magnitude, in a row that left or in the checksum
+row, is left out of it.
 
 The records cross to ``safety_clk`` through an eight-entry FIFO. When it is full, the drain waits, so no record is
 lost while both domains run.

@@ -116,23 +116,31 @@ unit is 2^(T - 254). An FP32 value v that is not saturated converts to the 32-bi
 These sums are exact, so the drain's own arithmetic neither rounds, flushes nor saturates.
 
 **Row check.** A row whose values (the C data columns and the checksum column) include a saturated one is overflowed.
-It leaves with the overflow flag and no row check, although an exponent compare mark still fails it. Otherwise the row difference is dr = k(v(0)) + ... + k(v(C-1)) -
-k(v(C)). The row tolerance is the larger of the configured row tolerance and the floor (C + 1) x P x 2^max(0, 128 - T),
-which stands for the values that the FP32 accumulators flushed to zero and that the drain cannot see. The floor is
-limited to 2^34. The row passes when \|dr\| is at most the tolerance and no exponent compare marked it.
+Its row sum says nothing, so it fails its first check and is recomputed, and the recompute decides (see below).
+Otherwise the row difference is dr = k(v(0)) + ... + k(v(C-1)) - k(v(C)). The row tolerance is the larger of the
+configured row tolerance and the floor (C + 1) x P x 2^max(0, 128 - T), which stands for the values that the FP32
+accumulators flushed to zero and that the drain cannot see. The floor is limited to 2^34. The row passes when \|dr\|
+is at most the tolerance and no exponent compare marked it.
 
 **Column check.** The drain sums k over the rows of each column (the checksum column too) as they leave. After the
 last row, each sum S(n) is compared with Q(n) = k of the checksum row's accumulated value in that column. The column
 tolerance is the larger of the configured column tolerance and the floor (D + 1) x P x 2^max(0, 128 - T), limited to
-2^40. Column n fails when \|S(n) - Q(n)\| exceeds it. A tile with an overflowed row, or with a saturated checksum row
-value, gets no column check. An exponent compare mismatch on a checksum row fails every column of the tile, even where the tile would otherwise
-get no column check.
+2^40. Column n fails when \|S(n) - Q(n)\| exceeds it. A column in which a row that left, or the checksum row, holds
+a saturated value is left out, and the other columns are checked. An exponent compare mismatch on a checksum row fails
+every column of the tile, the left-out ones too.
 
 **Recompute.** A row that fails its first check stops the drain. The pass in flight ends, the next pass is held, and
 the row is run again through all P passes of its tile, with the same weights, activations and exponents, into the
 tile's own accumulator words (pass 0 overwrites). The held pass's weight tile is then loaded again and the pass goes
 on. The recomputed row is checked again. If it passes it leaves with the recomputed flag and a corrected record. If it
 fails it leaves with the recomputed and uncorrectable flags and an uncorrectable record, and the drain goes on.
+
+A recomputed row that is overflowed again is compared with the first result instead of being summed. It passes when
+the two agree and no exponent compare marked it: the data columns bit for bit, the checksum column in k, and both with
+the same saturated values. If they differ, two results cannot show which one is right, so the row leaves as
+uncorrectable with the recompute's values. A row that failed its first check only by being overflowed and passes this
+way holds a true overflow, and leaves with the overflow and recomputed flags and no record. A recomputed row that is
+not overflowed gets the row check, so a fault that saturated the first result is corrected and recorded.
 
 Self-test injection
 -------------------
@@ -145,7 +153,9 @@ pass 0 of that tile, on the data row ``inject_row``, or on the checksum row when
 - an exponent target inverts bit b of copy A (target 5) or copy B (target 6) of the 10-bit exponent sum. Copy A is the
   one that scales the row. The scaling units compare both copies, and a difference marks the row.
 
-With ``inject_persistent``, pass 0 of the row's recompute gets the same change, so the row fails twice.
+With ``inject_persistent``, pass 0 of the row's recompute gets the same change, so the row fails twice. A persistent
+injection that saturates a value of its row is the exception: both results saturate alike, and the row leaves as a true
+overflow, with no record. Without ``inject_persistent``, such an injection is corrected and recorded like any other.
 
 Exponent path
 -------------
@@ -704,6 +714,10 @@ reset behaviour and the throughput. Its twelve runs are listed in design.json.
    * - ``range``
      - flush and saturation at both ends of the exponent range, overflowed rows with exponent marks, a correct row
        whose checksum column alone saturates
+   * - ``saturate``
+     - after ``range``: injections at bit 20 into each column target on rows with E near 363, which saturate a value,
+       transient (corrected and recorded) and persistent (a true overflow), a true overflow whose data columns are still
+       column-checked, and checksum row injections found by the column check beside saturated checksum columns
    * - ``malformed``
      - framing errors on both streams and packets between weight beats
    * - ``random``

@@ -387,7 +387,25 @@ def check_row(values, marked, tile):
     overflow = any(is_saturated(value) for value in values)
     difference = None if overflow else row_difference(values, tile.scale)
     sum_failed = difference is not None and abs(difference) > tile.row_limit
-    return overflow, difference, sum_failed, marked or sum_failed
+    return overflow, difference, sum_failed, marked or overflow or sum_failed
+
+
+def same_result(first, second, tile_scale):
+    """True when a recompute repeats the first result, its checksum column compared at the check's resolution."""
+    if first[:COLUMNS] != second[:COLUMNS]:
+        return False
+    check_first = first[COLUMNS]
+    check_second = second[COLUMNS]
+    if is_saturated(check_first) or is_saturated(check_second):
+        return check_first == check_second
+    return to_fixed(check_first, tile_scale) == to_fixed(check_second, tile_scale)
+
+
+def recheck_row(first, values, marked, tile):
+    overflow, _, _, failed = check_row(values, marked, tile)
+    if overflow:
+        failed = marked or not same_result(first, values, tile.scale)
+    return overflow, failed
 
 
 def fault_record(kind, tile_number, row=0, checksum=False, exponent=False, columns=0):
@@ -416,32 +434,39 @@ def drain(tile):
     beats = []
     records = []
     column_sums = [0] * (COLUMNS + 1)
-    tile_overflow = False
+    skipped = [False] * (COLUMNS + 1)
 
     for row in range(tile.depth):
         values, marked = run_passes(tile, row, checksum=False, injected=True)
         overflow, difference, sum_failed, failed = check_row(values, marked, tile)
         trace = RowTrace(row, values, difference, overflow, marked, False, False)
 
-        # an exponent mark forces a recompute even on an overflowed row
+        # A row that saturates is recomputed too. The same saturated result again, with no exponent mark, is a true
+        # overflow and leaves without a record.
         if failed:
             persistent = tile.injection is not None and tile.injection.persistent
             values, marked_again = run_passes(tile, row, checksum=False, injected=persistent)
-            overflow, _, _, failed_again = check_row(values, marked_again, tile)
-            kind = KIND_UNCORRECTABLE if failed_again else KIND_CORRECTED
-            records.append(fault_record(kind, tile.number, row=row, checksum=sum_failed, exponent=marked))
+            overflow_again, failed_again = recheck_row(trace.values, values, marked_again, tile)
+            quiet = overflow and not marked and overflow_again and not failed_again
+            if not quiet:
+                kind = KIND_UNCORRECTABLE if failed_again else KIND_CORRECTED
+                records.append(fault_record(kind, tile.number, row=row, checksum=sum_failed or overflow,
+                                            exponent=marked))
             trace.values = values
-            trace.overflow = overflow
+            trace.overflow = overflow_again
             trace.recomputed = True
             trace.uncorrectable = failed_again
 
-        user = 0
-        if overflow:
-            user |= FLAG_OVERFLOW
-            tile_overflow = True
-        else:
-            for n, value in enumerate(values):
+        # a saturated value drops its column from the column check
+        for n, value in enumerate(values):
+            if is_saturated(value):
+                skipped[n] = True
+            else:
                 column_sums[n] += to_fixed(value, tile.scale)
+
+        user = 0
+        if trace.overflow:
+            user |= FLAG_OVERFLOW
         if trace.recomputed:
             user |= FLAG_RECOMPUTED
         if trace.uncorrectable:
@@ -451,21 +476,27 @@ def drain(tile):
         beats.append((int(row == tile.depth - 1), user, result_word(values)))
         tile.rows.append(trace)
 
+    # column check
     checksum_values, checksum_marked = run_passes(tile, 0, checksum=True, injected=True)
     all_columns = (1 << (COLUMNS + 1)) - 1
     if checksum_marked:
         records.append(fault_record(KIND_COLUMN, tile.number, columns=all_columns))
-    elif not tile_overflow and not any(is_saturated(value) for value in checksum_values):
-        tile.column_checked = True
-        tile.column_differences = [
-            total - to_fixed(value, tile.scale) for total, value in zip(column_sums, checksum_values)
-        ]
-        failed_columns = 0
-        for n, difference in enumerate(tile.column_differences):
-            if abs(difference) > tile.column_limit:
-                failed_columns |= 1 << n
-        if failed_columns:
-            records.append(fault_record(KIND_COLUMN, tile.number, columns=failed_columns))
+        return beats, records
+
+    for n, value in enumerate(checksum_values):
+        if is_saturated(value):
+            skipped[n] = True
+    tile.column_differences = [
+        None if skipped[n] else total - to_fixed(value, tile.scale)
+        for n, (total, value) in enumerate(zip(column_sums, checksum_values))
+    ]
+    tile.column_checked = not all(skipped)
+    failed_columns = 0
+    for n, difference in enumerate(tile.column_differences):
+        if difference is not None and abs(difference) > tile.column_limit:
+            failed_columns |= 1 << n
+    if failed_columns:
+        records.append(fault_record(KIND_COLUMN, tile.number, columns=failed_columns))
 
     return beats, records
 

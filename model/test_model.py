@@ -256,14 +256,52 @@ def test_flush_after_accumulation():
     assert outcome.faults == []
 
 
-def test_overflow_row_skips_checks():
+# saturated rows
+
+def test_injection_changes_a_saturated_row():
     weights = weight_tile_beats(UNIT_WEIGHTS, 255)
     rows = slice_beats([(UNIT_ROW, 255), (UNIT_ROW, 120)])
     packet = setup(2, arm=True, inject_row=0, inject_target=2, inject_bit=20)
     outcome = tm.run(rows, [packet] + weights)
-    assert outcome.results[0] == (0, tm.FLAG_OVERFLOW, 0x7F7FFFFF_FF7FFFFF_7F7FFFFF_7F7FFFFF)
+    tile = outcome.tiles[0]
+    assert tile.rows[0].values == [tm.FP32_MAX] * 5
+    assert outcome.results[0] == (0, tm.FLAG_OVERFLOW | tm.FLAG_RECOMPUTED | tm.FLAG_UNCORRECTABLE,
+                                  0x7F7FFFFF_7F7FFFFF_7F7FFFFF_7F7FFFFF)
     assert outcome.results[1][1] == 0
+    assert outcome.faults == [tm.fault_record(tm.KIND_UNCORRECTABLE, 0, row=0, checksum=True)]
+    assert not tile.column_checked
+
+
+def saturating_tile(persistent):
+    weights = weight_tile_beats([[100] * 4 for _ in range(8)], 236)
+    rows = slice_beats([([40] * 8, 127)])
+    packets = [
+        config_beat(depth=1, passes=1, apply=True, row_tolerance=256, column_tolerance=0),
+        config_beat(arm=True, inject_row=0, inject_persistent=persistent, inject_target=0, inject_bit=20),
+    ]
+    return tm.run(rows, packets + weights)
+
+
+def test_injection_that_saturates_is_corrected():
+    outcome = saturating_tile(persistent=False)
+    tile = outcome.tiles[0]
+    assert tile.scale == 363
+    assert tile.rows[0].overflow is False
+    assert tile.rows[0].recomputed
+    assert outcome.results == [(1, tm.FLAG_RECOMPUTED, 0x7D7A0000_7D7A0000_7D7A0000_7D7A0000)]
+    assert outcome.faults == [0x00000004]
+    assert tile.column_checked
+    assert tile.column_differences == [0] * 5
+
+
+# The same saturated result twice cannot be told from a true overflow.
+def test_persistent_injection_that_saturates_leaves_as_overflow():
+    outcome = saturating_tile(persistent=True)
+    tile = outcome.tiles[0]
+    assert outcome.results == [(1, tm.FLAG_OVERFLOW | tm.FLAG_RECOMPUTED, 0x7D7A0000_7D7A0000_7D7A0000_FF7FFFFF)]
     assert outcome.faults == []
+    assert tile.column_checked
+    assert tile.column_differences == [None, 0, 0, 0, 0]
 
 
 def test_checksum_column_saturates_alone():
@@ -274,9 +312,52 @@ def test_checksum_column_saturates_alone():
     tile = outcome.tiles[0]
     assert tile.rows[0].values == [0x7F000000] * 4 + [0x7F7FFFFF]
     assert tile.scale == 364
-    assert outcome.results == [(1, tm.FLAG_OVERFLOW, 0x7F000000_7F000000_7F000000_7F000000)]
-    assert not tile.rows[0].recomputed
-    assert not tile.column_checked
+    assert outcome.results == [(1, tm.FLAG_OVERFLOW | tm.FLAG_RECOMPUTED, 0x7F000000_7F000000_7F000000_7F000000)]
+    assert tile.rows[0].recomputed
+    assert not tile.rows[0].uncorrectable
+    assert tile.column_checked
+    assert tile.column_differences == [0, 0, 0, 0, None]
+    assert outcome.faults == []
+
+
+def test_exponent_mark_on_a_saturated_row():
+    lowest = [[-128] * 4 for _ in range(8)]
+    weights = weight_tile_beats(lowest, 182)
+    rows = slice_beats([([-128] * 8, 182)])
+    outcome = tm.run(rows, [setup(1, arm=True, inject_target=6, inject_bit=0)] + weights)
+    assert outcome.results[0][1] == tm.FLAG_OVERFLOW | tm.FLAG_RECOMPUTED
+    assert outcome.faults == [tm.fault_record(tm.KIND_CORRECTED, 0, row=0, checksum=True, exponent=True)]
+
+
+# bit 20 of checksum row column 1 is its sign, which saturates it and so drops the column from the check
+@pytest.mark.parametrize("bit, faults", [
+    (17, [tm.fault_record(tm.KIND_COLUMN, 0, columns=1 << 1)]),
+    (20, []),
+])
+def test_column_check_beside_saturated_checksum_columns(bit, faults):
+    lowest = [[-128] * 4 for _ in range(8)]
+    weights = weight_tile_beats(lowest, 182)
+    rows = slice_beats([([-128] * 8, 182), ([127] * 8, 182)])
+    packet = config_beat(depth=2, passes=1, apply=True, row_tolerance=256, column_tolerance=0, arm=True,
+                         inject_checksum_row=True, inject_target=1, inject_bit=bit)
+    outcome = tm.run(rows, [packet] + weights)
+    tile = outcome.tiles[0]
+    assert [beat[1] for beat in outcome.results] == [tm.FLAG_OVERFLOW | tm.FLAG_RECOMPUTED] * 2
+    assert tile.rows[1].values[tm.COLUMNS] == 0xFF7FFFFF
+    assert tile.column_checked
+    assert tile.column_differences[tm.COLUMNS] is None
+    assert (tile.column_differences[1] is None) == (bit == 20)
+    assert outcome.faults == faults
+
+
+def test_saturated_checksum_row_value_drops_its_column():
+    weights = weight_tile_beats([[100] * 4 for _ in range(8)], 200)
+    rows = slice_beats([([100] * 8, 163), ([100] * 8, 163)])
+    outcome = tm.run(rows, [setup(2)] + weights)
+    tile = outcome.tiles[0]
+    assert [beat[1] for beat in outcome.results] == [0, 0]
+    assert tile.column_checked
+    assert [difference is None for difference in tile.column_differences] == [False] * 4 + [True]
     assert outcome.faults == []
 
 

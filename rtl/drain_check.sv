@@ -139,7 +139,7 @@ module drain_check #(
   logic [1:0][8:0]   rows_ready;
   logic [511:0]      row_marks;
   logic [1:0]        csrow_marks;
-  logic [1:0]        tile_overflow;
+  logic [1:0][COLUMNS:0] saturated_columns;
   logic              retire_bank;
   logic              clear_mark;
 
@@ -575,6 +575,7 @@ module drain_check #(
   logic [COLUMNS:0][31:0] dc_fixed;
   logic [COLUMNS:0]       r1_saturated;
   logic [COLUMNS:0]       r2_saturated;
+  logic [COLUMNS:0]       dc_saturated;
 
   always_ff @(posedge drain_clk) begin
     if (advance) begin
@@ -583,6 +584,20 @@ module drain_check #(
       dc_fixed     <= r2_fixed;
       r1_saturated <= saturated;
       r2_saturated <= r1_saturated;
+      dc_saturated <= r2_saturated;
+    end
+  end
+
+  // A row that held a saturated value is recomputed, and its recheck compares the two results: the data columns
+  // exactly, the checksum column at the check's resolution.
+  logic [COLUMNS-1:0][31:0] first_row;
+  logic [31:0]              first_checksum_value;
+  logic [COLUMNS:0]         first_saturated;
+  logic                     r2_same;
+
+  always_ff @(posedge drain_clk) begin
+    if (advance) begin
+      r2_same <= r1_row == first_row && r1_fixed[COLUMNS] == first_checksum_value && r1_saturated == first_saturated;
     end
   end
 
@@ -595,7 +610,10 @@ module drain_check #(
   logic       r2_fails;
   logic       r2_recheck;
   logic       r2_first_fail;
+  logic       r2_quiet;
+  logic       first_overflow_only;
   logic       dc_overflow;
+  logic       dc_quiet;
   logic       dc_mark;
   logic       dc_out_of_tolerance;
   logic       dc_fails;
@@ -608,16 +626,19 @@ module drain_check #(
   assign r2_row_item   = r2.valid && r2.kind == ITEM_ROW;
   assign r2_overflow   = |r2_saturated;
   assign r2_mark       = row_marks[{r2.bank, r2.row}];
-  // An exponent mark fails a row even when it holds a saturated value, which skips only the sum check.
-  assign r2_fails      = r2_mark || (!r2_overflow && !r2_in_tolerance);
   assign r2_recheck    = recheck_pending && r2.row == rc_row && r2.slot == rc_slot;
+  assign r2_fails      = r2_mark || (r2_overflow ? !(r2_recheck && r2_same) : !r2_in_tolerance);
   assign r2_first_fail = r2_row_item && !r2_recheck && r2_fails;
+
+  // The same saturated result twice, with no exponent mark, is a true overflow and leaves without a record.
+  assign r2_quiet = r2_recheck && r2_overflow && !r2_fails && first_overflow_only;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dc            <= '0;
       dc_first_fail <= 1'b0;
       dc_recheck    <= 1'b0;
+      dc_quiet      <= 1'b0;
       dc_present    <= 1'b0;
       dc_check      <= 1'b0;
       dc_readback   <= 1'b0;
@@ -625,6 +646,7 @@ module drain_check #(
       dc            <= flush ? '0 : r2;
       dc_first_fail <= !flush && r2_first_fail;
       dc_recheck    <= !flush && r2_row_item && r2_recheck;
+      dc_quiet      <= !flush && r2_row_item && r2_quiet;
       dc_present    <= !flush && r2_row_item && !r2_first_fail;
       dc_check      <= !flush && r2.valid && r2.kind == ITEM_CHECK;
       dc_readback   <= !flush && r2.valid && r2.kind == ITEM_READBACK;
@@ -655,7 +677,7 @@ module drain_check #(
   assign first_fail = dc_first_fail;
 
   // A recheck waits for its record, and the last row of a tile waits while the tile before it is being completed.
-  assign row_waits = (dc_recheck && !record_loaded) || (dc.last && comp_busy);
+  assign row_waits = (dc_recheck && !dc_quiet && !record_loaded) || (dc.last && comp_busy);
   assign out_valid = (dc_present && !row_waits) || dc_readback;
   assign deliver   = out_valid && out_ready;
 
@@ -686,15 +708,16 @@ module drain_check #(
     end
   end
 
+  // columns that held a saturated value, left out of the column check
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tile_overflow <= '0;
+      saturated_columns <= '0;
     end else begin
-      if (deliver && !out_readback && dc_overflow) begin
-        tile_overflow[dc.bank] <= 1'b1;
+      if (deliver && !out_readback) begin
+        saturated_columns[dc.bank] <= saturated_columns[dc.bank] | dc_saturated;
       end
       if (retire) begin
-        tile_overflow[retire_bank] <= 1'b0;
+        saturated_columns[retire_bank] <= '0;
       end
     end
   end
@@ -748,14 +771,18 @@ module drain_check #(
       for (int n = 0; n <= COLUMNS; n++) begin
         rc_inject_col[n] <= inject_match && inject_target == 3'(n);
       end
-      first_checksum <= dc_out_of_tolerance;
+      first_checksum <= dc_out_of_tolerance || dc_overflow;
       first_exponent <= dc_mark;
+      first_overflow_only  <= dc_overflow && !dc_mark;
+      first_row            <= dc_row;
+      first_checksum_value <= dc_fixed[COLUMNS];
+      first_saturated      <= dc_saturated;
     end
   end
 
   // column sums and column check
   logic [COLUMNS:0] column_failed;
-  logic [1:0]       checksum_saturated;
+  logic [1:0][COLUMNS:0] checksum_saturated;
   logic             finish;
   logic             finish_bank;
   logic [40:0]      finish_tolerance;
@@ -774,7 +801,7 @@ module drain_check #(
       finish_tolerance <= column_tolerance[dc.bank];
     end
     if (dc_check) begin
-      checksum_saturated[dc.bank] <= dc_overflow;
+      checksum_saturated[dc.bank] <= dc_saturated;
     end
   end
 
@@ -791,7 +818,8 @@ module drain_check #(
   );
 
   // tile completion
-  logic             comp_skip;
+  logic [COLUMNS:0] comp_skip;
+  logic [COLUMNS:0] comp_failed;
   logic             comp_mark;
   logic             comp_record;
   logic             column_record;
@@ -801,8 +829,9 @@ module drain_check #(
 
   logic             comp_recorded;
 
-  assign comp_record  = comp_busy && (comp_mark || (!comp_skip && column_failed != '0)) && !comp_recorded;
-  assign comp_columns = comp_mark ? '1 : column_failed;
+  assign comp_failed  = column_failed & ~comp_skip;
+  assign comp_record  = comp_busy && (comp_mark || comp_failed != '0) && !comp_recorded;
+  assign comp_columns = comp_mark ? '1 : comp_failed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -821,7 +850,7 @@ module drain_check #(
   always_ff @(posedge clk) begin
     if (finish) begin
       retire_bank <= finish_bank;
-      comp_skip   <= tile_overflow[finish_bank] || checksum_saturated[finish_bank];
+      comp_skip   <= saturated_columns[finish_bank] | checksum_saturated[finish_bank];
       comp_mark   <= csrow_marks[finish_bank];
       comp_passes <= bank_passes[finish_bank];
       comp_depth  <= finish_bank ? bank_depth[1][7:0] : bank_depth[0][7:0];
@@ -867,7 +896,7 @@ module drain_check #(
   assign record_free   = !rec_valid || rec_ready;
   assign swap_record   = swap_pending && record_free;
   assign column_record = comp_record && record_free && !swap_pending;
-  assign row_record    = dc_recheck && !record_loaded && record_free && !swap_pending && !comp_record;
+  assign row_record    = dc_recheck && !dc_quiet && !record_loaded && record_free && !swap_pending && !comp_record;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -815,7 +815,7 @@ module teaberry_tb;
         fault_ready_percent = 0;
         fault_stretch = 200;
       end
-      "range", "malformed": begin
+      "range", "saturate", "malformed": begin
         res_ready = 80;
         fault_ready_percent = 70;
       end

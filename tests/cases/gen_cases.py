@@ -174,7 +174,7 @@ def needed_tolerances(outcome):
                 row_need = max(row_need, abs(row.difference))
         column_floor = tm.column_floor(tile.depth, tile.passes, tile.scale)
         for difference in tile.column_differences or []:
-            if abs(difference) > column_floor:
+            if difference is not None and abs(difference) > column_floor:
                 column_need = max(column_need, abs(difference))
     return row_need, column_need
 
@@ -599,14 +599,17 @@ def range_case():
         mixed = [([rng.randint(100, 127) for _ in range(8)], 55 + index % 3) for index in range(16)]
         case.tile(weights=[(full, 56), (full, 57)], slices=[mixed, mixed], expect=[])
 
-        # checksum columns that saturate: overflow flag, no row check, no column check
+        # Checksum columns that saturate: the row is recomputed and leaves with the overflow flag, and only the
+        # checksum column misses the column check. A transient bit on such a row changes its first result, which the
+        # saturated recompute cannot confirm, so the row is uncorrectable.
         even = [[100] * 4 for _ in range(8)]
         rows = [([rng.randint(-20, 20) for _ in range(8)], 182) for _ in range(8)]
         rows[3] = ([100] * 8, 182)
         rows[6] = ([-100] * 8, 182)
         case.configure(8, 1)
         case.arm(row=3, target=0, bit=20)
-        case.tile(weights=[(even, 182)], slices=[rows], expect=[])
+        number = case.tile(weights=[(even, 182)], slices=[rows])
+        case.expected[number] = [row_record(tm.KIND_UNCORRECTABLE, number, 3, checksum=True)]
         case.arm(row=5, target=2, bit=14)
         case.tile(weights=[(even, 182)], slices=[rows], expect=lambda tile, found: expect_row_only(tile, found, 5))
 
@@ -616,23 +619,25 @@ def range_case():
             case.arm(**injection)
             case.tile(weights=[(even, 182)], slices=[rows], expect=expect_injection(case, injection))
 
-        # Every data column holds 2^127 exactly, and only the checksum column saturates (2^129). The row leaves once,
-        # flagged as overflowed, with no recompute and no record.
+        # Every data column holds 2^127 exactly, and only the checksum column saturates (2^129). The recompute gives
+        # the same row, which leaves flagged as overflowed and recomputed, with no record.
         lowest = [[-128] * 4 for _ in range(8)]
         case.configure(1, 1)
         case.tile(weights=[(lowest, 182)], slices=[[([-128] * 8, 182)]], expect=expect_checksum_overflow)
 
-        # rows at the top of the range whose checksum row saturates
+        # rows at the top of the range whose checksum row saturates in the checksum column and, by the injection, in
+        # column 3: the other columns are still checked
         case.configure(2, 1)
         case.arm(checksum_row=True, target=3, bit=20)
         case.tile(weights=[(even, 200)], slices=[[([100] * 8, 163), ([100] * 8, 163)]], expect=[])
 
-        # an injection that hides a saturated checksum column fails the first check, and the recompute overflows
+        # an injection that hides a saturated checksum column fails the first check, and the recompute overflows, so
+        # the two results differ and the row is uncorrectable
         sixtyfour = [[64] * 4 for _ in range(8)]
         case.configure(2, 1, row_tolerance=4096)
         case.arm(row=1, target=tm.TARGET_CHECKSUM_COLUMN, bit=17)
-        case.tile(weights=[(sixtyfour, 182)], slices=[[([10] * 8, 184), ([64] * 8, 184)]],
-                  expect=lambda tile, found: expect_row_only(tile, found, 1))
+        number = case.tile(weights=[(sixtyfour, 182)], slices=[[([10] * 8, 184), ([64] * 8, 184)]])
+        case.expected[number] = [row_record(tm.KIND_UNCORRECTABLE, number, 1, checksum=True)]
 
         # exponents 0 and 255
         case.configure(8, 1)
@@ -678,14 +683,98 @@ def check_records(tile, found, wanted):
 def expect_checksum_overflow(tile, found):
     row = tile.rows[0]
     top = 0x7F000000
-    if row.values != [top] * tm.COLUMNS + [tm.FP32_MAX] or not row.overflow or row.recomputed or found:
-        raise RuntimeError(f"range: tile {tile.number} values {[f'{v:08x}' for v in row.values]}, "
-                           f"overflow {row.overflow}, recomputed {row.recomputed}, records {found}")
+    values = [top] * tm.COLUMNS + [tm.FP32_MAX]
+    checked = tile.column_differences == [0] * tm.COLUMNS + [None]
+    if row.values != values or not row.overflow or not row.recomputed or found or not checked:
+        raise RuntimeError(f"tile {tile.number} values {[f'{v:08x}' for v in row.values]}, overflow {row.overflow}, "
+                           f"recomputed {row.recomputed}, records {found}, columns {tile.column_differences}")
 
 
 def expect_row_only(tile, found, row):
     if found != [row_record(tm.KIND_CORRECTED, tile.number, row, checksum=True)]:
         raise RuntimeError(f"range: tile {tile.number} gave {found}")
+
+
+# values that saturate, from an injection or from the data
+
+def saturate():
+    hundred = [[100] * tm.COLUMNS for _ in range(tm.LANES)]
+    lowest = [[-128] * tm.COLUMNS for _ in range(tm.LANES)]
+
+    def build(row_tolerance, column_tolerance):
+        case = Case("saturate", 16, row_tolerance, column_tolerance)
+        rng = case.rng
+
+        # Every y(n) is 8 x 40 x 100 = 32000 at E = 363. Bit 20 of column 0 makes it 32000 - 2^20, which saturates;
+        # the recompute gives the clean row and the column check still runs.
+        case.configure(1, 1, row_tolerance=256, column_tolerance=0)
+        case.arm(row=0, target=0, bit=20)
+        case.tile(weights=[(hundred, 236)], slices=[[([40] * 8, 127)]],
+                  expect=expect_saturation(row_records=[(tm.KIND_CORRECTED, 0)], recomputed={0}))
+
+        # A persistent bit gives the same saturated row twice, which cannot be told from a true overflow.
+        case.arm(row=0, target=0, bit=20, persistent=True)
+        case.tile(weights=[(hundred, 236)], slices=[[([40] * 8, 127)]],
+                  expect=expect_saturation(recomputed={0}, overflowed={0}, skipped={0}))
+
+        # Bit 20 is the sign of a column integer, so at E = 363 it saturates every column. Each injected tile follows
+        # a clean copy of itself, which sets the tolerances.
+        depth = 8
+        case.configure(depth, 1)
+        for target, row, persistent in [(0, 0, False), (1, 3, False), (2, 7, False), (3, 5, False), (4, 2, False),
+                                        (4, 6, True), (2, 1, True)]:
+            weights = [([[rng.randint(-24, 24) for _ in range(tm.COLUMNS)] for _ in range(tm.LANES)], 236)]
+            rows = [([rng.randint(-64, 64) for _ in range(tm.LANES)], rng.randint(124, 127)) for _ in range(depth)]
+            rows[row] = (rows[row][0], 127)
+            case.tile(weights=weights, slices=[rows], expect=expect_saturation())
+            case.arm(row=row, target=target, bit=20, persistent=persistent)
+            if persistent:
+                expect = expect_saturation(recomputed={row}, overflowed={row}, skipped={target})
+            else:
+                expect = expect_saturation(row_records=[(tm.KIND_CORRECTED, row)], recomputed={row})
+            case.tile(weights=weights, slices=[rows], expect=expect)
+
+        # Every data column holds 2^127 exactly, and only the checksum column saturates (2^129).
+        case.configure(1, 1)
+        case.tile(weights=[(lowest, 182)], slices=[[([-128] * 8, 182)]], expect=expect_checksum_overflow)
+
+        # Rows of all -128 or all 127 saturate only their checksum columns, and the data columns' column check still
+        # finds an injection into the checksum row. Bit 20 of column 1 saturates that column of the checksum row, which
+        # then misses the check.
+        rows = [([-128] * 8, 182), ([127] * 8, 182)]
+        rows += [([rng.randint(-20, 20) for _ in range(tm.LANES)], 182) for _ in range(2)]
+        case.configure(4, 1, column_tolerance=0)
+        case.tile(weights=[(lowest, 182)], slices=[rows],
+                  expect=expect_saturation(recomputed={0, 1}, overflowed={0, 1}, skipped={tm.COLUMNS}))
+        for target in range(tm.COLUMNS):
+            case.arm(checksum_row=True, target=target, bit=17)
+            case.tile(weights=[(lowest, 182)], slices=[[rows[1], rows[2], rows[0], rows[3]]],
+                      expect=expect_saturation(column_failures=1 << target, recomputed={0, 2}, overflowed={0, 2},
+                                               skipped={tm.COLUMNS}))
+        case.arm(checksum_row=True, target=1, bit=20)
+        case.tile(weights=[(lowest, 182)], slices=[rows],
+                  expect=expect_saturation(recomputed={0, 1}, overflowed={0, 1}, skipped={1, tm.COLUMNS}))
+        return case
+    return tuned(build)
+
+
+def expect_saturation(row_records=(), column_failures=0, recomputed=(), overflowed=(), skipped=()):
+    """A check of a tile's records, which rows were recomputed and left overflowed, and which columns the column check
+    left out. Row records are (kind, row) pairs, each with the checksum bit set.
+    """
+    def check(tile, found):
+        wanted = [row_record(kind, tile.number, row, checksum=True) for kind, row in row_records]
+        if column_failures:
+            wanted.append(column_record(tile.number, column_failures))
+        check_records(tile, found, wanted)
+        for trace in tile.rows:
+            if trace.recomputed != (trace.row in recomputed) or trace.overflow != (trace.row in overflowed):
+                raise RuntimeError(f"saturate: tile {tile.number} row {trace.row} recomputed {trace.recomputed}, "
+                                   f"overflow {trace.overflow}")
+        missed = {n for n, difference in enumerate(tile.column_differences) if difference is None}
+        if missed != set(skipped) or not tile.column_checked:
+            raise RuntimeError(f"saturate: tile {tile.number} column differences {tile.column_differences}")
+    return check
 
 
 # framing errors
@@ -891,7 +980,7 @@ def random_readback():
 
 def main():
     builders = [workload, multipass, small, bounds, config_change, backpressure, reset_core_pre, reset_core_post,
-                reset_safety, inject, range_case, malformed, random_case, readback_flood, random_readback]
+                reset_safety, inject, range_case, saturate, malformed, random_case, readback_flood, random_readback]
     print(f"{'case':16} {'act':>6} {'wgt':>6} {'res':>6} {'fault':>6} {'tiles':>6} {'cycles':>7}")
     for builder in builders:
         case = builder()
