@@ -234,7 +234,8 @@ on release 1.1's RTL and is mended in release 1.2, which is laid out again.
      - high
      - ``make signoff`` builds release 1.0's databases with release 1.0's own files, in a worktree of 00274ee, or
        takes a kept build of run 12 whose files have run 12's SHA-1. Release 1.0's configurations are judged only
-       there, and their sign-off stands at release 1.0.
+       there, and their sign-off stands at release 1.0. Release 1.2 is laid out again from its own commit, so its
+       ``make signoff`` needs no earlier release, and these parts run at 887f1c3.
      - The identity part of ``make signoff`` (scripts/signoff.sh), which compares the kit-update database with run
        12's SHA-1 (runs/12/sha1.txt) before the patch. tests/signoff_chain.sh runs the parts with stubs and sees a
        kept build with another database, or a kit file one byte off, refused. Run 13: run 12's kept build adopted,
@@ -257,14 +258,16 @@ on release 1.1's RTL and is mended in release 1.2, which is laid out again.
        bytes, so the identity part signs it off with release 1.0's configuration: in run 16 it gave SIGNOFF PASS with
        the record check 20 of 20 (2,543 s). Run 16's fix part failed twice and wrote no stamp. Run 18 ran the fix,
        its sign-off, own checks and the checks after them at 887f1c3 on the same build folder, with the first stage's
-       routed database of run 16 used again by the SHA-1 of its inputs (runs/18/build_record.txt).
+       routed database of run 16 used again by the SHA-1 of its inputs (runs/18/build_record.txt). From release 1.2,
+       ``make signoff`` has four parts (flow, signoff, own_checks, checks), and tests/signoff_chain.sh runs them with
+       stubs in 10 cases.
    * - F5
      - The plan asked the functional ECO to close the IR sweep with each SRAM 4 mW above its Liberty power, which
        reads 3.10% on VDD at the exponent register file on both release 1.0 databases. The grid and the pad feed set
        it, and a functional ECO moves neither.
      - medium
-     - ``ir_offsets_sram_liberty`` stays listed for every database of release 1.1, and the README says that release
-       1.1 is not signed off as a whole for that reason. A grid change is a release of its own.
+     - ``ir_offsets_sram_liberty`` stays listed for every database of releases 1.1 and 1.2, and the README says that
+       neither is signed off as a whole for that reason. A grid change is a release of its own.
      - The sweep on the release 1.1 database, run and reported by ``make signoff``'s checks after the sign-off: run 18
        gives 3.10% on VDD and 2.89% on VSS with each SRAM 4 mW above its Liberty power (listed, open), and 1.46% on VDD and 1.45% on VSS with every SRAM at
        4 mW (runs/18/ir_offsets_fix_signoff.txt, runs/18/ir_offsets_fix_fixed.txt).

@@ -86,9 +86,9 @@ Timing views
 
 ``make views`` writes the hand-off views of a routed database into one folder: GDS, abstract LEF, netlist
 (6_final.v), SPEF, a Liberty timing model for each of the slow and fast corners, and stand-alone constraints for the
-``func`` and ``shift`` modes. ``make signoff`` writes the views of release 1.1's database into
-build/checks/fix_own/views. Release 1.0's views (build/views/frozen and build/views/eco) are made by release 1.0's
-own files at 00274ee. A chip built with the updated kit takes release 1.1's views.
+``func`` and ``shift`` modes. ``make signoff`` writes the views of the release's database into
+build/own_checks/views. Release 1.0's views are made by release 1.0's own files at 00274ee, and release 1.1's by
+``make signoff`` at 887f1c3.
 
 .. list-table::
    :header-rows: 1

@@ -523,12 +523,15 @@ Data flows from west to east and from north to south: activations enter on the w
 array, weights load the array from the north, partial sums run south into the accumulators, and results leave on the
 east edge. The floorplan follows that flow.
 
-The die is a 1.5:1 rectangle, and the core, one 2.16 um step in from each die edge, holds the synthesized cells at 53%
-utilization, counting the growth from the scan swap (each DFFHQN becomes an SDFH of the same drive) and the fifteen
-macros. flow/floorplan_pre.tcl solves for the core height h from 1.5 h^2 + m h = area, with the margin term m from the
-2.16 um ring, rounds it to the 2.16 um row step (eight rows) and the width to the 0.432 um site step, and keeps the die
+The die is a 1.5:1 rectangle, and the core, one 2.16 um step in from each die edge, was sized to hold the synthesized
+cells at 53% utilization, counting the growth from the scan swap (each DFFHQN becomes an SDFH of the same drive) and
+the fifteen macros. The sizing solved for the core height h from 1.5 h^2 + m h = area, with the margin term m from the
+2.16 um ring, rounded it to the 2.16 um row step (eight rows) and the width to the 0.432 um site step, and kept the die
 within 0.5% of 1.5:1. The synthesis of run 03 gave 11,593 um2 of cells, 1,318 um2 of scan growth and 7,560 um2 of
-macros, so the core holds 20,471 / 0.53 = 38,625 um2: 241.49 x 159.84 um in a die of 245.81 x 164.16 um.
+macros, so the core holds 20,471 / 0.53 = 38,625 um2: 241.49 x 159.84 um in a die of 245.81 x 164.16 um. At RTL
+freeze the same rule gave a die of 247.104 x 164.16 um, and the outline is frozen there (flow/config.mk,
+TEABERRY_OUTLINE). On the updated kit, run 19's synthesis gives 12,222 um2 of cells and 1,342 um2 of scan growth, 54.4%
+of the frozen core.
 
 The process monitor's keep-out is the northeast quarter of the core width and fifth of its height, rounded outward to
 whole rows and sites, 60.5 x 32.4 um in run 03. It
@@ -736,25 +739,21 @@ rows of the slowly fed ``multipass`` tiles leave 51 to 163 cycles after their la
 Line coverage is 100% and branch coverage 99.3%. The weight index mismatch record, which only a hardware fault raises,
 and one recompute-flush branch that no input reaches are excluded with their reasons in signoff/teaberry.toml.
 
-Kit update ECO
---------------
+Kit update
+----------
 
-After sign-off the kit bans every xp33 drive and the AOI333 and OAI333 families, and raises wire capacitance by 10% on
-M1 to M4 and 6% on M5 to M7. The change is taken on the signed-off routed database, whose RTL and scripts stay as they
-are. eco/kit_update.py applies the kit change to run-time copies of the extraction rules and the flow's layer RC and
-lists the banned cells. eco/kit_update.tcl then gives each banned instance the smallest allowed drive of the same
-function, or, where the function exists only at xp33 (A2O1A1I, AOI32 and wider, OAI32 and wider), two allowed cells of
-the same function: the non-inverting AND-OR or OR-AND cell with an inverter, or a two-input AND or OR ahead of a
-smaller inverting cell. The other cells, the macros and the pins stay where they are, the changed cells are
-legalised, and setup, hold and transition are repaired at both corners under the new RC on the global route.
+After sign-off of release 1.0 the kit banned every xp33 drive and the AOI333 and OAI333 families, and raised wire
+capacitance by 10% on M1 to M4 and 6% on M5 to M7. The flow now builds on the updated kit. flow/kit_update.py writes
+run-time copies of the kit's extraction rules and layer RC with the raised capacitance, and the list of banned cells,
+into build/kit before every flow target. flow/config.mk bans those cells for synthesis and repair and points the
+estimates and the route stage's extraction at the copies, and signoff/teaberry.toml extracts every corner with the
+raised rules. scripts/check_banned.tcl counts banned cells in the final database.
 
-On run 09's database the update bans 36,621 of the 111,492 cells (33%). Of these, 34,415 take a larger drive and 2,206
-are rebuilt as two cells. 60,254 of the 113,908 signal nets (53%) touch a changed cell. About half of the changed
-cells are wider than the cells they replace (NOR2, NOR3, NAND3, O2A1O1I and the rebuilt pairs), so legalisation moves
-changed cells. Every signal net is therefore routed again from a new global route, which takes about as long as the
-flow's own detailed route. Keeping the routing of the other 47% was not tried. The flow's route stage follows
-(flow/route_fix.tcl), with the repair on the routed block's own extraction under the new rules and a second route of
-the nets it changes. signoff/teaberry_eco.toml signs the result off with the same limits, the raised extraction rules
-at every corner, and a frozen table for ports, pins and outline. Function rests on equivalence with the frozen synthesized
-netlist, scripts/check_banned.tcl counts banned cells and eco/check_macros.tcl compares the macros with the frozen
-database.
+The outline stays at release 1.0's 247.104 x 164.16 um, on which the bump map and the locked die area rest. The
+banned cells' replacements are larger, so the placed utilization rises above 53%.
+
+Releases 1.0 and 1.1 took the update as an ECO on release 1.0's signed-off routed database: each banned instance got
+the smallest allowed drive of its function or two allowed cells, and every signal net was routed again (run 12).
+Release 1.1 added its RTL change as a functional ECO on that database (runs 16 to 18). Release 1.1's ECO scripts stay
+in eco/, outside the build and CI. ``make signoff`` at commit 887f1c3 runs both ECOs, building release 1.0 from its own
+commit, 00274ee.

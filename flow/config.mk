@@ -19,12 +19,19 @@ export CORNER         = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The kit update raises wire capacitance on M1 to M7 and bans every xp33
+# drive and the AOI333 and OAI333 families. flow/kit_update.py writes its
+# extraction rules and wire RC to run-time copies in TEABERRY_KIT.
+export TEABERRY_KIT ?= $(TEABERRY_HOME)/build/kit
 export LAYER_PARASITICS_FILE = $(TEABERRY_FLOW)/layer_rc.tcl
+override export RCX_RULES = $(TEABERRY_KIT)/rcx_patterns.rules
 
 # The platform sets DONT_USE_CELLS after this file is read, and only
 # override keeps this list. Each entry has its reason.
 # DFFHQx4 has Q and no scan twin, so flops must map to DFFHQN for the SDFH swap.
-override export DONT_USE_CELLS = DFFHQx4_ASAP7_75t_*
+# The xp33 drives and the 333 families are banned by the kit update.
+override export DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* *xp33_ASAP7_75t_* AOI333* OAI333*
 
 # synthesis
 export VERILOG_FILES ?= $(sort $(wildcard $(TEABERRY_HOME)/rtl/*.sv))
@@ -40,8 +47,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 export PRE_FLOORPLAN_TCL    = $(TEABERRY_FLOW)/floorplan_pre.tcl
 export FOOTPRINT_TCL        = $(TEABERRY_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL   = $(TEABERRY_FLOW)/scan_insert.tcl
-export TEABERRY_UTILIZATION = 0.53
-export TEABERRY_ASPECT      = 1.5
+export TEABERRY_OUTLINE     = 247.104 164.16
 export MACRO_ROWS_HALO_X    = 2.16
 export MACRO_ROWS_HALO_Y    = 2.16
 export PDN_TCL              = $(TEABERRY_FLOW)/pdn.tcl

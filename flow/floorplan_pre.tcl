@@ -24,27 +24,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Outline. The die is the 1.5:1 rectangle, and the core inside it, a margin m
-# in from each edge, holds the area at the utilization. With the die 1.5 times
-# as wide as high, the core height h solves 1.5 h^2 + m h = area. Heights step
-# by 2.16 um (8 rows, 45 M4 tracks) and widths by 0.432 um (8 sites, 12 M3
-# tracks, 9 M5 tracks), so that macros placed on the same steps sit on rows
-# and tracks. The width then takes the area, within 0.5% of the aspect ratio.
-set utilization $::env(TEABERRY_UTILIZATION)
-set aspect $::env(TEABERRY_ASPECT)
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
-set row_step 2.16
-set site_step 0.432
-set margin $row_step
-set linear [expr {2 * $margin * ($aspect - 1)}]
-set core_height [expr {(-$linear + sqrt($linear * $linear + 4 * $aspect * $core_area)) / (2 * $aspect)}]
-set core_height [expr {round($core_height / $row_step) * $row_step}]
-set core_width [expr {round($core_area / $core_height / $site_step) * $site_step}]
-set die_height [expr {$core_height + 2 * $margin}]
-set widest [expr {floor(1.005 * $aspect * $die_height / $site_step) * $site_step - 2 * $margin}]
-set narrowest [expr {ceil(0.995 * $aspect * $die_height / $site_step) * $site_step - 2 * $margin}]
-set core_width [expr {min(max($core_width, $narrowest), $widest)}]
-set die_width [expr {$core_width + 2 * $margin}]
+# Outline. The die was sized at RTL freeze as the 1.5:1 rectangle whose core,
+# a margin m in from each edge, held the synthesized area at 53%, with heights
+# on 2.16 um steps (8 rows, 45 M4 tracks) and widths on 0.432 um steps (8
+# sites, 12 M3 tracks, 9 M5 tracks). It is frozen there: the bump map and the
+# locked die area follow it, and the kit update's larger cells raise the
+# utilization instead.
+lassign $::env(TEABERRY_OUTLINE) die_width die_height
+set margin 2.16
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \

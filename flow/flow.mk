@@ -13,7 +13,13 @@ TEABERRY_ORFS = $(if $(FLOW_HOME),,$(error FLOW_HOME must name the OpenROAD-flow
   WORK_HOME=$(abspath $(TEABERRY_BUILD)) \
   NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan ir_estimate gpl place cts grt route route_fix finish
+.PHONY: kit synth floorplan ir_estimate gpl place cts grt route route_fix finish
+
+# run-time copies of the kit files that the kit update changes
+kit:
+	python3 $(TEABERRY_FLOW_DIR)/kit_update.py --out $(abspath $(TEABERRY_FLOW_DIR)/../build/kit)
+
+synth floorplan ir_estimate gpl place cts grt route route_fix finish: kit
 
 synth:
 	$(TEABERRY_ORFS) synth

@@ -1,4 +1,9 @@
-source $::env(PLATFORM_DIR)/setRC.tcl
+# wire RC of the kit update, written by flow/kit_update.py
+if {[info exists ::env(TEABERRY_KIT)]} {
+  source $::env(TEABERRY_KIT)/setRC.tcl
+} else {
+  source [file join [file dirname [info script]] .. build kit setRC.tcl]
+}
 
 # M8 and M9 carry only the power grid. The platform leaves them without
 # resistance, which stops every IR analysis (PSM-0021), so they take the

@@ -1,7 +1,7 @@
-# openroad -no_init -exit -db build/eco/results/asap7/teaberry/eco/6_final.odb scripts/check_banned.tcl
+# openroad -no_init -exit -db build/teaberry/results/asap7/teaberry/base/6_final.odb scripts/check_banned.tcl
 
-# The kit update after sign-off bans every xp33 drive and the AOI333 and
-# OAI333 families, in every threshold flavour.
+# The kit update bans every xp33 drive and the AOI333 and OAI333 families,
+# in every threshold flavour.
 set banned {xp33_ASAP7_75t_|^(AOI|OAI)333}
 
 if {[info commands ord::get_db_block] eq "" || [ord::get_db_block] eq "NULL"} {

@@ -52,6 +52,12 @@ step "cases match their generator" cases_current
 step "IR offset table passes and fails on its cases" ir_table_cases
 step "four-state reset simulation" bash scripts/reset_xsim.sh
 step "four-state reset simulation fails on a bad input" bash scripts/reset_xsim.sh --mutant
+step "make signoff's stamps with stub parts" bash tests/signoff_chain.sh build/signoff_chain
+
+# The kit files are written before the steps below, because sign-off's
+# design check reads the extraction rules and the flow beside it writes them
+# only as it starts.
+step "kit update files" make --no-print-directory kit
 
 # Steps below run side by side, each logged in build/ci. The flow keeps its
 # 8 threads (NUM_CORES) because placement follows the thread count, and the

@@ -1,6 +1,6 @@
 #!/bin/bash
-# usage: stamp.sh STAMP COMMAND...         runs one part of make signoff
-#        stamp.sh check FOLDER REL10_BUILD  refuses stamps that this checkout did not write
+# usage: stamp.sh STAMP COMMAND...  runs one part of make signoff
+#        stamp.sh check FOLDER      refuses stamps that this checkout did not write
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -10,10 +10,9 @@ field() {
   sed -n "s/^$1 *//p" "$2"
 }
 
-# stamps of this commit and this start
+# stamps of this commit
 if [ "$1" = check ]; then
   folder=$2
-  wanted=$3
   for stamp in "$folder"/*.txt; do
     [ -f "$stamp" ] || continue
     stamped=$(field commit "$stamp")
@@ -29,13 +28,6 @@ if [ "$1" = check ]; then
       exit 1
     fi
   done
-  if [ -f "$folder/rel1.0.txt" ] && [ -n "$wanted" ]; then
-    stamped=$(field folder "$folder/rel1.0.txt")
-    if [ "$(realpath -m "$stamped")" != "$(realpath -m "$wanted")" ]; then
-      echo "stamp: $folder/rel1.0.txt takes release 1.0's databases from $stamped, not from $wanted." >&2
-      exit 1
-    fi
-  fi
   exit 0
 fi
 
@@ -44,10 +36,10 @@ shift
 folder=$(dirname "$stamp")
 part=$(basename "$stamp" .txt)
 record=$(dirname "$folder")/record.txt
-bash "$0" check "$folder" "${REL10_BUILD:-}" || exit 1
+bash "$0" check "$folder" || exit 1
 
 # The part lists what it read and wrote in the manifest, one line each:
-# input PATH, output PATH, folder PATH, release N or note TEXT.
+# input PATH, output PATH, release N or note TEXT.
 export STAMP_MANIFEST=$folder/$part.manifest
 mkdir -p "$folder"
 rm -f "$stamp" "$STAMP_MANIFEST"

@@ -13,6 +13,22 @@ synth = "build/teaberry/results/asap7/teaberry/base/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
+# kit corners with the raised wire capacitance of the kit update
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "build/kit/rcx_patterns.rules"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/teaberry_func.sdc"]
@@ -207,6 +223,15 @@ name = "slvt_everywhere"
 build = "openroad -no_init -exit tests/faults/slvt_everywhere.tcl"
 command = "openroad -no_init -exit -db build/teaberry/results/asap7/teaberry/base/6_final.odb scripts/check_vt.tcl"
 says = "(at most 25%) FAIL"
+
+# The fault is planted in the database itself. Under the default results that
+# is signoff's throw-away copy, but a -D results folder outside the project is
+# written in place: give such a run a scratch copy of the database.
+[[fault]]
+name = "banned_cell"
+build = "env FAULT_ODB=$results/6_final.odb openroad -no_init -exit tests/faults/banned_cell.tcl"
+command = "openroad -no_init -exit -db $results/6_final.odb scripts/check_banned.tcl"
+says = "1 banned of"
 
 [[coverage.exclude]]
 module = "drain_check"

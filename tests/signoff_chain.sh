@@ -1,33 +1,46 @@
 #!/bin/bash
 # usage: signoff_chain.sh FOLDER
 # make signoff's stamps on a scratch clone of this working tree in FOLDER,
-# with stubs for the flow, the fix and sign-off
+# with stubs for the flow, sign-off and the checks
 set -uo pipefail
 
-# stub parts, run by make in the clone
-if [ "${1:-}" = part ]; then
-  case $2 in
-    rel1.0)
-      [ "$REL10_BUILD" = build/rel1.0/build ] || exec bash scripts/signoff.sh rel1.0
-      mkdir -p build/rel1.0/build/eco/results/asap7/teaberry/eco
-      echo rebuilt >build/rel1.0/build/eco/results/asap7/teaberry/eco/6_final.odb
-      printf 'folder build/rel1.0/build\noutput build/rel1.0/build/eco/results/asap7/teaberry/eco/6_final.odb\n' >>"$STAMP_MANIFEST"
-      ;;
-    identity)
-      exec bash scripts/signoff.sh identity
-      ;;
-    *)
-      [ "${FAIL_PART:-}" = "$2" ] && exit 1
-      mkdir -p "build/$2"
-      echo "$2" >"build/$2/out.txt"
-      echo "output build/$2/out.txt" >>"$STAMP_MANIFEST"
-      if [ "$2" = fix_signoff ]; then
-        echo "release $RELEASE" >>"$STAMP_MANIFEST"
-      fi
-      ;;
-  esac
-  exit
-fi
+# meet PART OTHER: waits for OTHER to start, so that a part run alone fails
+meet() {
+  touch "build/$1.started"
+  for _ in $(seq 100); do
+    [ -f "build/$2.started" ] && return 0
+    sleep 0.2
+  done
+  echo "stub: $1 ran without $2 beside it" >&2
+  return 1
+}
+
+# stub parts, run by make in the clone; the flow and sign-off parts are
+# scripts/signoff.sh's own, on stub tools
+case "${1:-}" in
+  meet)
+    meet "$2" "$3"
+    exit
+    ;;
+  part)
+    case $2 in
+      flow)
+        PATH=$FLOW_STUBS:$PATH exec bash scripts/signoff.sh flow
+        ;;
+      signoff)
+        exec bash scripts/signoff.sh signoff
+        ;;
+    esac
+    [ "${FAIL_PART:-}" = "$2" ] && exit 1
+    if [ "$2" = own_checks ] && [ -n "${MEET:-}" ]; then
+      meet own_checks signoff || exit 1
+    fi
+    mkdir -p "build/$2"
+    echo "$2" >"build/$2/out.txt"
+    echo "output build/$2/out.txt" >>"$STAMP_MANIFEST"
+    exit
+    ;;
+esac
 
 if [ $# != 1 ]; then
   echo "usage: $0 FOLDER" >&2
@@ -40,39 +53,59 @@ source "$repo/scripts/steps.sh"
 
 # clone with the working tree on top, committed
 rm -rf "$work"
-mkdir -p "$work/bin"
+mkdir -p "$work/bin" "$work/flow_bin"
 git clone -q "$repo" "$clone" || exit 1
 tar -C "$repo" --exclude=./build --exclude=./.git -c . | tar -x -C "$clone"
 commit() {
   git -C "$clone" add -A
-  git -C "$clone" -c user.name="$(git -C "$repo" config user.name)" -c user.email="$(git -C "$repo" config user.email)" \
-    commit -q --allow-empty -m "$1"
+  git -C "$clone" -c user.name="signoff chain" -c user.email="signoff.chain@localhost" commit -q --allow-empty -m "$1"
 }
-
-# Run 12's build is gone with its machine, so a stand-in of small files takes
-# its place, and the clone's record of run 12 lists their SHA-1.
-run12=$work/run12
-while read -r expected size path; do
-  mkdir -p "$run12/$(dirname "$path")"
-  echo "run 12 $path" >"$run12/$path"
-  printf '%s %10d  %s\n' "$(sha1sum <"$run12/$path" | cut -c1-40)" "$(stat -c %s "$run12/$path")" "$path"
-done < <(grep -v '^#' "$clone/runs/12/sha1.txt") >"$work/sha1.txt"
-{
-  grep '^#' "$clone/runs/12/sha1.txt"
-  cat "$work/sha1.txt"
-} >"$clone/runs/12/sha1.txt"
 commit "working tree"
 
-# build folder of the clone
 fresh_build() {
   mkdir -p "$work/$1"
   ln -sfn "$work/$1" "$clone/build"
-  git -C "$clone" worktree prune
 }
-fresh_build build
-printf '#!/bin/bash\necho "stub signoff $* in $PWD"\necho "SIGNOFF ${STUB_SIGNOFF:-PASS}"\n' >"$work/bin/signoff"
-chmod +x "$work/bin/signoff"
-export PATH=$work/bin:$PATH
+
+# stub tools: the flow's make writes every view and the kit files but
+# MISSING_VIEW, the banned-cell check finds STUB_BANNED cells, and sign-off
+# ends on SIGNOFF STUB_SIGNOFF
+cat >"$work/flow_bin/make" <<'EOF'
+#!/bin/bash
+echo "stub make $*"
+results=build/teaberry/results/asap7/teaberry/base
+mkdir -p "$results" build/kit
+for view in 1_2_yosys.v 6_final.odb 6_final.v 6_final.gds 6_final.def 6_final.spef 6_final.sdc scan_chains.txt; do
+  [ "$view" = "${MISSING_VIEW:-}" ] || echo "$view" >"$results/$view"
+done
+for file in rcx_patterns.rules setRC.tcl banned_cells.txt; do
+  echo "$file" >"build/kit/$file"
+done
+EOF
+cat >"$work/flow_bin/openroad" <<'EOF'
+#!/bin/bash
+echo "stub openroad $*"
+[ "$*" = "-no_init -exit -db build/teaberry/results/asap7/teaberry/base/6_final.odb scripts/check_banned.tcl" ] || exit 1
+banned=${STUB_BANNED:-0}
+echo "check_banned: $banned banned of 100 instances in teaberry $([ "$banned" = 0 ] && echo PASS || echo FAIL)"
+[ "$banned" = 0 ]
+EOF
+cat >"$work/bin/signoff" <<'EOF'
+#!/bin/bash
+echo "stub signoff $*"
+while [ $# -gt 0 ]; do
+  [ "$1" = --out ] && out=$2
+  shift
+done
+mkdir -p "$out"
+echo "{}" >"$out/report.json"
+if [ -n "${MEET:-}" ]; then
+  bash tests/signoff_chain.sh meet signoff own_checks || exit 1
+fi
+echo "SIGNOFF ${STUB_SIGNOFF:-PASS} teaberry"
+EOF
+chmod +x "$work"/bin/* "$work"/flow_bin/*
+export PATH=$work/bin:$PATH FLOW_STUBS=$work/flow_bin
 
 chain() {
   make -C "$clone" --no-print-directory "$@" SIGNOFF_PART="bash tests/signoff_chain.sh part" NUM_CORES=4 >"$work/make.log" 2>&1
@@ -82,41 +115,72 @@ chain() {
 }
 
 stamps=$clone/build/stamps
+record=$clone/build/record.txt
 ran() {
-  grep -o "^stamp: [a-z_.0-9]* passed" "$work/make.log" | cut -d' ' -f2 | paste -sd ' ' -
+  grep -o "^stamp: [a-z_]* passed" "$work/make.log" | cut -d' ' -f2 | paste -sd ' ' -
 }
 
-identity_fails() {
-  ! STUB_SIGNOFF=FAIL chain signoff && [ -f "$stamps/rel1.0.txt" ] && [ ! -f "$stamps/identity.txt" ] \
-    && grep -q "^identity .*FAIL" "$clone/build/record.txt"
+# failed PART MESSAGE: no stamp, a FAIL row and the part's reason in the log
+failed() {
+  [ ! -f "$stamps/$1.txt" ] && grep -q "^$1  *FAIL " "$record" && grep -q "$2" "$work/make.log"
 }
 
-fix_fails() {
-  ! FAIL_PART=fix chain signoff && [ "$(ran)" = "identity fix_synth" ] && [ ! -f "$stamps/fix.txt" ] \
-    && grep -q "^note .*differs from run 12's.*SIGNOFF PASS" "$stamps/identity.txt"
+flow_view_missing() {
+  ! MISSING_VIEW=6_final.def chain signoff && [ -z "$(ran)" ] && ! grep -q "^stub openroad" "$work/make.log" \
+    && failed flow "flow: the flow wrote no build/teaberry/results/asap7/teaberry/base/6_final.def"
+}
+
+flow_banned() {
+  ! STUB_BANNED=1 chain signoff && [ -z "$(ran)" ] && failed flow "check_banned: 1 banned of 100"
+}
+
+signoff_open() {
+  ! STUB_SIGNOFF=OPEN chain signoff && [ "$(ran)" = flow ] \
+    && failed signoff "signoff: the last line of build/signoff/teaberry.log is not SIGNOFF PASS" \
+    && [ ! -d "$clone/build/signoff/teaberry" ] && grep -q "^input .* build/kit/rcx_patterns.rules" "$stamps/flow.txt"
 }
 
 dry_run_lists_rest() {
-  chain -n signoff && ! grep -q "stamps/identity.txt\|stamps/fix_synth.txt" "$work/make.log" \
-    && grep -q "stamps/fix.txt" "$work/make.log" && grep -q "stamps/fix_own_checks.txt" "$work/make.log" \
-    && grep -q "stamps/fix_checks.txt" "$work/make.log"
+  chain -n signoff && ! grep -q "stamps/flow.txt" "$work/make.log" \
+    && grep -q "stamps/signoff.txt" "$work/make.log" && grep -q "stamps/own_checks.txt" "$work/make.log" \
+    && grep -q "stamps/checks.txt" "$work/make.log"
 }
 
 rerun_finishes() {
   local before
-  before=$(cat "$stamps/rel1.0.txt" "$stamps/identity.txt" "$stamps/fix_synth.txt" | sha1sum)
-  chain signoff && [ "$(ran)" = "fix fix_own_checks fix_signoff fix_checks" ] \
-    && [ "$(cat "$stamps/rel1.0.txt" "$stamps/identity.txt" "$stamps/fix_synth.txt" | sha1sum)" = "$before" ]
+  before=$(sha1sum <"$stamps/flow.txt")
+  chain signoff && [ "$(ran)" = "signoff checks own_checks" ] && [ "$(sha1sum <"$stamps/flow.txt")" = "$before" ] \
+    && grep -q "^stub signoff run signoff/teaberry.toml -j 4 --record --out build/signoff/teaberry.partial$" "$work/make.log" \
+    && grep -q "^release  *0$" "$stamps/signoff.txt" && [ -f "$clone/build/signoff/teaberry/report.json" ]
 }
 
 third_run_idle() {
   local rows
-  rows=$(wc -l <"$clone/build/record.txt")
-  chain signoff && [ -z "$(ran)" ] && [ "$(wc -l <"$clone/build/record.txt")" = "$rows" ]
+  rows=$(wc -l <"$record")
+  chain signoff && [ -z "$(ran)" ] && [ "$(wc -l <"$record")" = "$rows" ]
+}
+
+signoff_again() {
+  rm "$stamps/signoff.txt"
+  chain signoff && [ "$(ran)" = "signoff checks" ]
 }
 
 release_refused() {
-  ! chain signoff RELEASE=1 && grep -q "fix_signoff.txt was written with RELEASE=0" "$work/make.log" && [ -z "$(ran)" ]
+  ! chain signoff RELEASE=1 && grep -q "signoff.txt was written with RELEASE=0" "$work/make.log" && [ -z "$(ran)" ]
+}
+
+# row PART: the line of the part's row in the record
+row() {
+  awk -v part="$1" '$1 == part {print NR}' "$record"
+}
+
+# sign-off and the own checks wait for each other
+side_by_side() {
+  fresh_build side_by_side
+  MEET=1 chain -j2 signoff RELEASE=1 && [ "$(ran | tr ' ' '\n' | sort | paste -sd ' ' -)" = "checks flow own_checks signoff" ] \
+    && [ "$(row flow)" = 3 ] && [ "$(row checks)" -gt "$(row signoff)" ] \
+    && grep -q "^stub signoff run signoff/teaberry.toml -j 4 --release --out build/signoff/teaberry.partial$" "$work/make.log" \
+    && grep -q "^release  *1$" "$stamps/signoff.txt"
 }
 
 other_commit_refused() {
@@ -124,106 +188,15 @@ other_commit_refused() {
   ! chain signoff && grep -q "was written at commit" "$work/make.log" && [ -z "$(ran)" ]
 }
 
-# a stub of release 1.0's make eco, which must run in release 1.0's checkout
-# without this make's settings or command-line variables
-built_at_rel10() {
-  local rel10 paths
-  rel10=$(git -C "$clone" rev-parse 00274ee)
-  paths=$(awk '!/^#/ {printf "%s ", $3}' "$clone/runs/12/sha1.txt")
-  mkdir -p "$work/make_bin"
-  {
-    echo '#!/bin/bash'
-    echo 'echo "stub make $* in $PWD, MAKEFLAGS '"'"'${MAKEFLAGS:-}'"'"' TEABERRY_BUILD '"'"'${TEABERRY_BUILD:-}'"'"'"'
-    echo "[ \"\$(git rev-parse HEAD)\" = $rel10 ] || exit 1"
-    echo "for path in $paths; do"
-    echo '  mkdir -p "build/$(dirname "$path")" && echo stub >"build/$path"'
-    echo 'done'
-  } >"$work/make_bin/make"
-  chmod +x "$work/make_bin/make"
-  fresh_build own
-  (cd "$clone" && PATH=$work/make_bin:$PATH MAKEFLAGS=-k TEABERRY_BUILD=elsewhere NUM_CORES=4 \
-    bash scripts/stamp.sh build/stamps/rel1.0.txt bash scripts/signoff.sh rel1.0) >"$work/make.log" 2>&1
-  status=$?
-  cat "$work/make.log"
-  [ $status = 0 ] && grep -q "stub make .*eco NUM_CORES=4 in .*/rel1.0/src, MAKEFLAGS '' TEABERRY_BUILD ''" "$work/make.log" \
-    && [ "$(readlink "$clone/build/rel1.0/src/build")" = ../build ] && [ "$(readlink "$clone/build/rel1.0/partial")" = build ] \
-    && grep -q "^output .* build/rel1.0/build/eco/kit/setRC.tcl" "$stamps/rel1.0.txt" \
-    && grep -q "^note .*built by make eco NUM_CORES=4 at 00274ee" "$stamps/rel1.0.txt"
-}
-
-adopted() {
-  fresh_build adopted
-  chain build/stamps/identity.txt REL10_BUILD="$run12" && grep -q "^note .*adopted, SHA-1 matches run 12" "$stamps/rel1.0.txt" \
-    && grep -q "^note .*as run 12's" "$stamps/identity.txt"
-}
-
-# a kept build with another database, or with run 12's and a
-# kit file one byte off
-refused() {
-  local fake=$work/fake_$1
-  mkdir -p "$fake/eco/results/asap7/teaberry/eco" "$fake/teaberry/results/asap7/teaberry/base"
-  cp -r "$run12/eco/kit" "$fake/eco/"
-  cp "$run12/teaberry/results/asap7/teaberry/base/scan_chains.txt" "$fake/teaberry/results/asap7/teaberry/base/"
-  if [ "$1" = database ]; then
-    echo "another database" >"$fake/eco/results/asap7/teaberry/eco/6_final.odb"
-  else
-    ln -s "$run12/eco/results/asap7/teaberry/eco/6_final.odb" "$fake/eco/results/asap7/teaberry/eco/6_final.odb"
-    printf 'X' | dd of="$fake/eco/kit/rcx_patterns.rules" bs=1 seek=5 conv=notrunc status=none
-  fi
-  fresh_build "refused_$1"
-  ! chain build/stamps/rel1.0.txt REL10_BUILD="$fake" && grep -q "not [0-9a-f]* as in run 12's record" "$work/make.log" \
-    && grep -q "so it is not adopted" "$work/make.log" && [ ! -f "$stamps/rel1.0.txt" ]
-}
-
-# a kept build of another make signoff, with its rel1.0 stamp beside it;
-# with a kit file changed after the stamp it is refused
-stamp_adopted() {
-  local kept=$work/kept_$1 path
-  mkdir -p "$kept/stamps"
-  {
-    echo "commit   0000000000000000000000000000000000000000"
-    echo "note     built by make eco NUM_CORES=4 at 00274ee"
-  } >"$kept/stamps/rel1.0.txt"
-  for path in eco/results/asap7/teaberry/eco/6_final.odb teaberry/results/asap7/teaberry/base/scan_chains.txt \
-    $(awk '!/^#/ && $3 ~ /^eco\/kit\// {print $3}' "$clone/runs/12/sha1.txt"); do
-    mkdir -p "$kept/rel1.0/build/$(dirname "$path")"
-    echo "kept $path" >"$kept/rel1.0/build/$path"
-    printf 'output   %s %10d  build/rel1.0/build/%s\n' "$(sha1sum <"$kept/rel1.0/build/$path" | cut -c1-40)" 0 "$path" \
-      >>"$kept/stamps/rel1.0.txt"
-  done
-  fresh_build "stamp_$1"
-  if [ "$1" = kit ]; then
-    echo "changed" >>"$kept/rel1.0/build/eco/kit/banned_cells.txt"
-    ! chain build/stamps/rel1.0.txt REL10_BUILD="$kept/rel1.0/build" \
-      && grep -q "banned_cells.txt has SHA-1 .* as in $kept/stamps/rel1.0.txt" "$work/make.log" && [ ! -f "$stamps/rel1.0.txt" ]
-  else
-    chain build/stamps/identity.txt REL10_BUILD="$kept/rel1.0/build" \
-      && grep -q "^note .*adopted, SHA-1 matches the rel1.0 stamp $kept/stamps/rel1.0.txt" "$stamps/rel1.0.txt" \
-      && grep -q "^note .*differs from run 12's.*SIGNOFF PASS" "$stamps/identity.txt" \
-      && [ "$(readlink "$clone/build/rel1.0/src/build")" = "$kept/rel1.0/build" ]
-  fi
-}
-
-shallow_refused() {
-  local shallow=$work/shallow
-  git clone -q --depth 1 "file://$repo" "$shallow" || return 1
-  tar -C "$repo" --exclude=./build --exclude=./.git -c . | tar -x -C "$shallow"
-  ln -s "$work/shallow_build" "$shallow/build"
-  ! bash "$shallow/scripts/signoff.sh" rel1.0 2>&1 | tee "$work/make.log" && grep -q "00274ee .* not in this clone" "$work/make.log"
-}
-
-step "a part that fails writes no stamp (release 1.0's sign-off fails)" identity_fails
-step "release 1.0's sign-off of a database unlike run 12's passes, then the fix fails" fix_fails
+fresh_build build
+step "the flow part stops at a missing view and writes no stamp" flow_view_missing
+step "the flow part fails on a banned cell" flow_banned
+step "the sign-off part fails on a verdict other than SIGNOFF PASS" signoff_open
 step "make -n lists only the parts without a stamp" dry_run_lists_rest
 step "a rerun does only the parts without a stamp" rerun_finishes
 step "a third run does nothing" third_run_idle
+step "a sign-off run again is followed by the checks, not the own checks" signoff_again
 step "a release run refuses a sign-off stamped without --release" release_refused
+step "make -j2 runs sign-off and the own checks side by side, with --release" side_by_side
 step "a build folder of another commit is refused" other_commit_refused
-step "release 1.0 is built by its own make eco in its own checkout" built_at_rel10
-step "a kept build of run 12 is adopted" adopted
-step "a kept build with another kit-update database is refused" refused database
-step "a kept build with a kit file one byte off is refused" refused kit
-step "a kept build of another make signoff is adopted by its stamp and signed off" stamp_adopted database
-step "a kept build with a kit file changed after its stamp is refused" stamp_adopted kit
-step "a clone without release 1.0's commit is refused" shallow_refused
 steps_done

@@ -1,8 +1,8 @@
 # deliberate test bug: one inverter of the layout goes back to the banned xp33
 # drive, which check_banned must report
 
-# the ECO's database unless FAULT_ODB names another
-set database build/eco/results/asap7/teaberry/eco/6_final.odb
+# the routed database unless FAULT_ODB names another
+set database build/teaberry/results/asap7/teaberry/base/6_final.odb
 if {[info exists ::env(FAULT_ODB)]} {
     set database $::env(FAULT_ODB)
 }
