@@ -154,7 +154,9 @@ proc clock_port {iterm} {
 set project [file dirname [file dirname [file normalize [info script]]]]
 set results [file join $project build teaberry results asap7 teaberry base]
 
-# the database given with -db, else the placed one of the build
+# The database given with -db, else the build's global placement, legalized
+# first, because global placement can leave a cell over the keep-out's
+# placement blockage, which legalization moves out.
 if {[ord::get_db_block] eq "NULL"} {
     set placed [file join $results 3_3_place_gp.odb]
     if {![file readable $placed]} {
@@ -162,6 +164,7 @@ if {[ord::get_db_block] eq "NULL"} {
         exit 1
     }
     read_db $placed
+    detailed_placement
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
