@@ -129,6 +129,11 @@ scheme = "reset"
 from = ["safety_rst_n"]
 reason = "asynchronous safety reset, released through a two-stage synchronizer in each clock domain"
 
+# registers whose names synthesis changes
+[[retimed]]
+registers = ["faults.storage*", "faults.fault_data*", "datapath.u_array.g_row[7].lane_delay*"]
+reason = "synthesis renumbers the kept bits of the fault FIFO words and the fault output register after removing their constant bits, and packs the last activation row's delay line into one word"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
