@@ -270,7 +270,8 @@ on release 1.1's RTL and is mended in release 1.2, which is laid out again.
        neither is signed off as a whole for that reason. A grid change is a release of its own.
      - The sweep on the release 1.1 database, run and reported by ``make signoff``'s checks after the sign-off: run 18
        gives 3.10% on VDD and 2.89% on VSS with each SRAM 4 mW above its Liberty power (listed, open), and 1.46% on VDD and 1.45% on VSS with every SRAM at
-       4 mW (runs/18/ir_offsets_fix_signoff.txt, runs/18/ir_offsets_fix_fixed.txt).
+       4 mW (runs/18/ir_offsets_fix_signoff.txt, runs/18/ir_offsets_fix_fixed.txt). Run 19 gives anchored VDD 1.88%, VSS 1.85%; every bump offset 1.50% VDD, 1.45% VSS (each SRAM at 4 mW)BOTH on the
+       release 1.2 database (runs/19/ir_offsets_signoff.txt, runs/19/ir_offsets_fixed.txt).
    * - G1
      - One row, C = 4, every w(k, n) = 100, ew = 236, every a(k) = 40, ea = 127, so each column is 32000 x 2^109, and a
        transient injection at bit 20 of column 0 makes its integer 32000 - 2^20, whose exponent saturates. The row held

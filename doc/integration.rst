@@ -128,7 +128,7 @@ budgets (10 fF on the results and the fault port, 4 fF on the ready outputs) plu
 the ``act_*`` and ``wgt_*`` inputs the minimum is the largest hold check over the group's pins and the maximum the
 largest setup check. The block counts its clock from the arrival at the loads of the clock port, so that the port's
 driving cell is in no block figure, and it is timed without the constraints' derates, as the models are written.
-The outputs' arcs come within 5 ps of the block, except ``fault_valid`` at the slow corner, 8 ps below it. The
+The outputs' arcs come within 6 ps of the block, except ``fault_valid`` at the slow corner, 9 ps below it. The
 figures are in ps.
 
 .. list-table::
@@ -143,102 +143,102 @@ figures are in ps.
      - figures from
    * - slow
      - ``res_tvalid`` clock-to-output
-     - 475.8
-     - 478.7
-     - 593.3
-     - 596.1
-     - run 18 release 1.1 database
+     - 514.3
+     - 520.1
+     - 631.6
+     - 637.6
+     - run 19 release 1.2 database
    * - slow
      - ``res_tdata[0]`` clock-to-output
-     - 519.3
-     - 521.0
-     - 541.9
-     - 543.4
-     - run 18 release 1.1 database
+     - 542.9
+     - 547.3
+     - 567.0
+     - 571.6
+     - run 19 release 1.2 database
    * - slow
      - ``act_tready`` clock-to-output
-     - 469.2
-     - 470.5
-     - 762.1
-     - 763.3
-     - run 18 release 1.1 database
+     - 542.2
+     - 546.4
+     - 748.1
+     - 752.3
+     - run 19 release 1.2 database
    * - slow
      - ``wgt_tready`` clock-to-output
-     - 541.0
-     - 542.4
-     - 708.7
-     - 709.8
-     - run 18 release 1.1 database
+     - 589.9
+     - 594.1
+     - 844.8
+     - 849.1
+     - run 19 release 1.2 database
    * - slow
      - ``fault_valid`` clock-to-output (``safety_clk``)
-     - 219.6
-     - 227.7
-     - 252.5
-     - 260.9
-     - run 18 release 1.1 database
+     - 223.5
+     - 232.2
+     - 262.0
+     - 271.2
+     - run 19 release 1.2 database
    * - slow
      - ``act_*`` input, hold as min and setup as max
-     - 224.2
-     - 225.1
-     - 0.4
-     - -0.8
-     - run 18 release 1.1 database
+     - 218.5
+     - 222.5
+     - 45.1
+     - 41.2
+     - run 19 release 1.2 database
    * - slow
      - ``wgt_*`` input, hold as min and setup as max
-     - 227.6
-     - 228.5
-     - 153.0
-     - 151.9
-     - run 18 release 1.1 database
+     - 226.7
+     - 230.7
+     - 82.3
+     - 78.4
+     - run 19 release 1.2 database
    * - fast
      - ``res_tvalid`` clock-to-output
-     - 278.2
-     - 275.3
-     - 351.7
-     - 348.6
-     - run 18 release 1.1 database
+     - 297.8
+     - 301.0
+     - 369.4
+     - 372.6
+     - run 19 release 1.2 database
    * - fast
      - ``res_tdata[0]`` clock-to-output
-     - 299.4
-     - 295.4
-     - 308.5
-     - 304.2
-     - run 18 release 1.1 database
+     - 313.4
+     - 315.3
+     - 323.2
+     - 325.0
+     - run 19 release 1.2 database
    * - fast
      - ``act_tready`` clock-to-output
-     - 274.1
-     - 269.7
-     - 433.8
-     - 429.2
-     - run 18 release 1.1 database
+     - 312.2
+     - 313.8
+     - 430.0
+     - 431.5
+     - run 19 release 1.2 database
    * - fast
      - ``wgt_tready`` clock-to-output
-     - 313.6
-     - 309.2
-     - 408.1
-     - 403.4
-     - run 18 release 1.1 database
+     - 342.6
+     - 344.2
+     - 477.6
+     - 479.1
+     - run 19 release 1.2 database
    * - fast
      - ``fault_valid`` clock-to-output (``safety_clk``)
-     - 118.8
-     - 122.6
-     - 139.3
-     - 143.0
-     - run 18 release 1.1 database
+     - 120.4
+     - 124.2
+     - 143.2
+     - 146.8
+     - run 19 release 1.2 database
    * - fast
      - ``act_*`` input, hold as min and setup as max
-     - 150.8
-     - 145.9
-     - -20.3
-     - -15.7
-     - run 18 release 1.1 database
+     - 146.5
+     - 147.7
+     - -8.4
+     - -9.6
+     - run 19 release 1.2 database
    * - fast
      - ``wgt_*`` input, hold as min and setup as max
-     - 153.8
-     - 148.9
-     - 50.7
-     - 55.4
-     - run 18 release 1.1 database
+     - 150.0
+     - 151.2
+     - 10.0
+     - 8.7
+     - run 19 release 1.2 database
 
 The block's constraints count the port budgets from the mean clock arrival at the registers, through the sign-off
 tool's ``at_mean_arrival``, which picks the register nearest the mean on the built tree. A chip's timer lacks it, so
@@ -263,50 +263,51 @@ block's own session. The check runs a second time on a copy of the ``func`` cons
      - figures from
    * - ``func``
      - worst port setup slack
-     - 13.51
-     - 13.51
-     - run 18 release 1.1 database
+     - 19.68
+     - 19.68
+     - run 19 release 1.2 database
    * - ``func``
      - worst port hold slack
-     - 26.66
-     - 26.66
-     - run 18 release 1.1 database
+     - 20.93
+     - 20.93
+     - run 19 release 1.2 database
    * - ``func``
      - worst setup slack between registers
-     - 13.95
-     - 13.95
-     - run 18 release 1.1 database
+     - 36.37
+     - 36.37
+     - run 19 release 1.2 database
    * - ``func``
      - worst hold slack between registers
-     - 27.65
-     - 27.65
-     - run 18 release 1.1 database
+     - 23.19
+     - 23.19
+     - run 19 release 1.2 database
    * - ``shift``
      - worst port setup slack
-     - 836.57
-     - 836.57
-     - run 18 release 1.1 database
+     - 822.08
+     - 822.08
+     - run 19 release 1.2 database
    * - ``shift``
      - worst port hold slack
-     - 34.80
-     - 34.80
-     - run 18 release 1.1 database
+     - 43.85
+     - 43.85
+     - run 19 release 1.2 database
    * - ``shift``
      - worst setup slack between registers
-     - 609.14
-     - 609.14
-     - run 18 release 1.1 database
+     - 596.35
+     - 596.35
+     - run 19 release 1.2 database
    * - ``shift``
      - worst hold slack between registers
-     - 32.24
-     - 32.24
-     - run 18 release 1.1 database
+     - 34.03
+     - 34.03
+     - run 19 release 1.2 database
 
 The views have these known limits:
 
-- The models carry no on-chip variation derate. On run 18's release 1.1 database, against the derated block, the
-  input setup checks are 30 to 38 ps short at the slow corner and 23 to 26 ps at the fast one, the hold checks 22 ps
-  and 8 ps short, and the shortest ``res_tvalid`` arc 21 ps and 17 ps long. arcs_slow.txt and arcs_fast.txt give the derated block beside the others.
+- The models carry no on-chip variation derate. On run 19's release 1.2 database, against the derated block, the
+  input setup checks are 31 to 34 ps short at the slow corner and 19 to 20 ps at the fast one, the hold checks 29 to
+  30 ps and 16 ps short, and the shortest ``res_tvalid`` arc 20 ps and 12 ps long. arcs_slow.txt and arcs_fast.txt
+  give the derated block beside the others.
 - The data inputs keep their BUFx2 driving cell of the port budgets.
 - The reference registers are those nearest the mean arrival at the slow corner. Sign-off picks its register at each
   corner on its own, so at the fast corner the written constraints may count from another register than sign-off's,
