@@ -164,8 +164,9 @@ routability-driven modes, because its checks read structure and location only; t
 placement.
 
 On a clean clone of ec3e2cf with an empty HOME, `bash .ci/run` passed 17 of 17 steps in 7.8 minutes, the flow through
-global placement 356 s of it, while run 19's flow (its last route stage, at 14 threads) shared the machine. Earlier
-timings, on other machines and commits, were 14 to 23 minutes (runs 12 to 18).
+global placement 356 s of it, while run 19's flow (its last route stage, at 14 threads) shared the machine, and on a
+clean clone of 47e5d48, with the machine otherwise idle, 17 of 17 in 7.4 minutes (446 s). Earlier timings, on other
+machines and commits, were 14 to 23 minutes (runs 12 to 18).
 
 `make signoff` builds and signs off the release in four parts, each a file target in build/stamps whose stamp
 (commit, inputs and outputs with their SHA-1, times, machine and thread count) is written only once the part has
