@@ -588,16 +588,30 @@ module drain_check #(
     end
   end
 
-  // A row that held a saturated value is recomputed, and its recheck compares the two results: the data columns
-  // exactly, the checksum column at the check's resolution.
-  logic [COLUMNS-1:0][31:0] first_row;
-  logic [31:0]              first_checksum_value;
-  logic [COLUMNS:0]         first_saturated;
-  logic                     r2_same;
+  // the checksum column's sign, from the conversion's input to the check's output: stage 3 is r1, stage 5 is dc
+  logic [5:0] checksum_sign;
 
   always_ff @(posedge drain_clk) begin
     if (advance) begin
-      r2_same <= r1_row == first_row && r1_fixed[COLUMNS] == first_checksum_value && r1_saturated == first_saturated;
+      checksum_sign <= {checksum_sign[4:0], t2_value[COLUMNS][31]};
+    end
+  end
+
+  // A row that held a saturated value is recomputed, and its recheck compares the two results: the data columns
+  // exactly, the checksum column at the check's resolution, and a saturated checksum value with its sign.
+  logic [COLUMNS-1:0][31:0] first_row;
+  logic [31:0]              first_checksum_value;
+  logic                     first_checksum_sign;
+  logic [COLUMNS:0]         first_saturated;
+  logic                     r1_checksum_negative;
+  logic                     r2_same;
+
+  assign r1_checksum_negative = r1_saturated[COLUMNS] && checksum_sign[3];
+
+  always_ff @(posedge drain_clk) begin
+    if (advance) begin
+      r2_same <= r1_row == first_row && r1_fixed[COLUMNS] == first_checksum_value && r1_saturated == first_saturated
+          && r1_checksum_negative == first_checksum_sign;
     end
   end
 
@@ -776,6 +790,7 @@ module drain_check #(
       first_overflow_only  <= dc_overflow && !dc_mark;
       first_row            <= dc_row;
       first_checksum_value <= dc_fixed[COLUMNS];
+      first_checksum_sign  <= dc_saturated[COLUMNS] && checksum_sign[5];
       first_saturated      <= dc_saturated;
     end
   end

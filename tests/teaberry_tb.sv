@@ -783,7 +783,7 @@ module teaberry_tb;
         res_ready = 100;
         fault_ready_percent = 100;
       end
-      "multipass", "small": begin
+      "multipass", "small", "overflow_sign": begin
         act_gap = 0;
         wgt_gap = 0;
         res_ready = 100;

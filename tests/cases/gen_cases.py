@@ -777,6 +777,69 @@ def expect_saturation(row_records=(), column_failures=0, recomputed=(), overflow
     return check
 
 
+# rows that truly overflow, whose two results differ only in the sign of a saturated checksum value
+
+def overflow_sign():
+    lowest = [[-128] * tm.COLUMNS for _ in range(tm.LANES)]
+    zero = [[0] * tm.COLUMNS for _ in range(tm.LANES)]
+    case = Case("overflow_sign", 17)
+
+    # Every y(n) is 8 x 16384 = 2^17 and y(4) is 2^19, and every column saturates. Bit 20 is the sign of the checksum
+    # column's integer, so the first result's checksum value is -MAX and the recompute's +MAX. At T = 372 the
+    # checksum column's k keeps the sign, and from T = 382 up it is 0 for both.
+    for exponent, scale in [(186, 372), (195, 390)]:
+        case.configure(1, 1, row_tolerance=256, column_tolerance=0)
+        case.arm(row=0, target=tm.TARGET_CHECKSUM_COLUMN, bit=20)
+        case.tile(weights=[(lowest, exponent)], slices=[[([-128] * 8, exponent)]],
+                  expect=expect_overflow(scale, values=[tm.FP32_MAX] * tm.COLUMNS, uncorrectable=True))
+
+    # the other way round: every value -MAX, and the injection makes the first checksum value +MAX
+    case.configure(1, 1, row_tolerance=256, column_tolerance=0)
+    case.arm(row=0, target=tm.TARGET_CHECKSUM_COLUMN, bit=20)
+    case.tile(weights=[(lowest, 195)], slices=[[([127] * 8, 195)]],
+              expect=expect_overflow(390, values=[tm.FP32_MAX | tm.FP32_SIGN] * tm.COLUMNS, uncorrectable=True))
+
+    # four passes, the last three adding zero, on a row of a four-row tile
+    rows = [([-128] * 8, 195)] * 4
+    case.configure(4, 4, row_tolerance=256, column_tolerance=0)
+    case.arm(row=2, target=tm.TARGET_CHECKSUM_COLUMN, bit=20)
+    case.tile(weights=[(lowest, 195)] + [(zero, 195)] * 3, slices=[rows] * 4,
+              expect=expect_overflow(392, uncorrectable_rows={2}, rows=4))
+
+    # The same result twice is a true overflow, with the sign changed by a persistent injection or with none.
+    for persistent in (True, False):
+        case.configure(1, 1, row_tolerance=256, column_tolerance=0)
+        if persistent:
+            case.arm(row=0, target=tm.TARGET_CHECKSUM_COLUMN, bit=20, persistent=True)
+        case.tile(weights=[(lowest, 195)], slices=[[([-128] * 8, 195)]],
+                  expect=expect_overflow(390, values=[tm.FP32_MAX] * tm.COLUMNS, uncorrectable=False))
+    return case
+
+
+def expect_overflow(scale, values=None, uncorrectable=False, uncorrectable_rows=None, rows=1):
+    """A check of a tile at scale T whose rows all saturate every column: the rows named leave uncorrectable with an
+    uncorrectable record carrying the checksum bit, the others as true overflows without a record, and the column
+    check has no column left.
+    """
+    if uncorrectable_rows is None:
+        uncorrectable_rows = {0} if uncorrectable else set()
+
+    def check(tile, found):
+        wanted = [row_record(tm.KIND_UNCORRECTABLE, tile.number, row, checksum=True) for row in sorted(uncorrectable_rows)]
+        check_records(tile, found, wanted)
+        if tile.scale != scale or len(tile.rows) != rows or tile.column_checked:
+            raise RuntimeError(f"overflow_sign: tile {tile.number} scale {tile.scale}, {len(tile.rows)} rows, "
+                               f"column check {tile.column_checked}")
+        for trace in tile.rows:
+            wrong_values = values is not None and trace.values[:tm.COLUMNS] != values
+            if (not trace.overflow or not trace.recomputed or trace.uncorrectable != (trace.row in uncorrectable_rows)
+                    or wrong_values):
+                raise RuntimeError(f"overflow_sign: tile {tile.number} row {trace.row} values "
+                                   f"{[f'{v:08x}' for v in trace.values]}, overflow {trace.overflow}, "
+                                   f"recomputed {trace.recomputed}, uncorrectable {trace.uncorrectable}")
+    return check
+
+
 # framing errors
 
 def malformed():
@@ -980,7 +1043,7 @@ def random_readback():
 
 def main():
     builders = [workload, multipass, small, bounds, config_change, backpressure, reset_core_pre, reset_core_post,
-                reset_safety, inject, range_case, saturate, malformed, random_case, readback_flood, random_readback]
+                reset_safety, inject, range_case, saturate, overflow_sign, malformed, random_case, readback_flood, random_readback]
     print(f"{'case':16} {'act':>6} {'wgt':>6} {'res':>6} {'fault':>6} {'tiles':>6} {'cycles':>7}")
     for builder in builders:
         case = builder()
