@@ -84,8 +84,7 @@
       "+test=reset_safety",
       "+test=inject",
       "+test=range +then=saturate",
-      "+test=overflow_sign",
-      "+test=malformed",
+      "+test=malformed +then=overflow_sign",
       "+test=random +seed=1 +then=random_readback"
     ]
   },
