@@ -412,8 +412,9 @@ Throughput
 
 A pass issues D + 1 rows (the checksum row and D data rows) on consecutive cycles, and passes follow one another
 without an idle cycle, with a minimum pass period of 16 cycles. A stream of tiles with D = 256 and P = 1 therefore
-takes 257 cycles a tile when both input streams keep up. The minimum periods are derived in the specification
-(section "Passes and tiles"). A read-back request after every single-pass tile makes tile m + 2 wait for tile m's
+takes 257 cycles a tile when both input streams keep up. A row that fails its first check, a row with a saturated
+value among them, holds the passes while it is recomputed (see "Flow control"), so tiles with such rows take longer.
+The minimum periods are derived in the specification (section "Passes and tiles"). A read-back request after every single-pass tile makes tile m + 2 wait for tile m's
 drain, and a tile then takes about D + 24 cycles; multi-pass tiles keep their rate.
 
 Resets

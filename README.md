@@ -2,26 +2,24 @@
 
 Teaberry-CMU is a checksum-verified matrix tile for block floating-point INT8 operands, implemented flat on ASAP7 at
 1.06 GHz. An 8 x 4 weight-stationary systolic array with a fifth checksum column multiplies activation rows by weight
-tiles, FP32 partial tiles accumulate in ten two-port SRAMs, and every output row, and every column that holds no
-saturated value, is checked against the checksum column and a checksum activation row before it leaves. A row that
-fails, or that holds a saturated value, is recomputed from the retained activations, and faults are reported on a port
-in the safety island's clock domain.
+tiles, FP32 partial tiles accumulate in ten two-port SRAMs, and every output row and column that holds no saturated
+value is checked against the checksum column and a checksum activation row before it leaves. A row that fails, or that
+holds a saturated value, is recomputed from the retained activations, and faults are reported on a port in the safety
+island's clock domain.
 
 ![run 19, the routed and filled release 1.2 database](runs/layout.png)
 
 ## Status
 
-Release 1.2 is the released design: commit 76446f1, built and signed off by run 19 (runs/19-release-1.2.rst). RTL 1.2
-mends a hole in the checks: a row that held a saturated value skipped its row check and left with the overflow flag and
-no record, and its tile lost the column check, so a fault that drove a value to the largest magnitude was neither
-corrected nor reported. Such a row is now recomputed and judged by its two results, and the column check leaves out
-only the columns that hold a saturated value (Teaberry-CMU specification, "Drain and checks"). The change needs a new
-layout, so release 1.2 is built from its own RTL by the flow, directly on the updated kit (banned cells and raised wire
-capacitance, section "Kit update" of the specification), inside release 1.0's frozen outline.
+Release 1.2 is the released design: commit 76446f1, built and signed off by run 19 (runs/19-release-1.2.rst). Its
+RTL recomputes a row that holds a saturated value and judges it by its two results, and its column check leaves out
+only the columns that hold a saturated value (Teaberry-CMU specification, "Drain and checks"). It is built from its own
+RTL by the flow, directly on the updated kit (banned cells and raised wire capacitance, section "Kit update" of the
+specification), inside release 1.0's frozen outline.
 
 `make -j2 signoff NUM_CORES=14 RELEASE=1` at that commit gives SIGNOFF PASS for `signoff run signoff/teaberry.toml
 --release` with the locked limits: 30 checks passed (frozen, antenna, rebuilt and levels not applicable), among them
-equiv, rtl, gatesim (24 of 24 runs on the synthesized and routed netlists, the new `saturate` case among them), lvs,
+equiv, rtl, gatesim (24 of 24 runs on the synthesized and routed netlists, the `saturate` case among them), lvs,
 drc, slack, clocks, electrical, ir, faults (a banned cell planted in the database is found) and the record check
 against the figures that run 19's own record run wrote. The project's own checks and the hand-off views pass on the
 same database, but for the listed IR sweep below. The flow itself ran by hand first (`make finish NUM_CORES=14`, on a
@@ -79,7 +77,7 @@ The hand-off views' arcs against the block's own STA are in doc/integration.rst 
   a true overflow with no record; a transient fault on a row that truly overflows gives two different saturated
   results and leaves as uncorrectable, although the recompute's values are right; and a fault that saturates a value
   of the checksum row drops that column's check.
-- Every row with a saturated value now costs a recompute of 16P + 295 cycles, and the `wgt_tready` bound of 2400
+- Every row with a saturated value costs a recompute of 16P + 295 cycles, and the `wgt_tready` bound of 2400
   cycles assumes at most one failing row per tile, such a row included (Teaberry-CMU interface, "Flow control").
 - Utilization is 54.4% at the floorplan, not 53%: the outline stays release 1.0's, on which the bump map and the
   locked die area rest, and the updated kit's cells are larger. The floorplan check allows 53 +- 2.
@@ -106,11 +104,9 @@ The hand-off views' arcs against the block's own STA are in doc/integration.rst 
 
 ## RTL freeze
 
-The RTL (rtl/ and the SRAM models in macros/) is at version 1.2. Version 1.0 was frozen at commit 51b0d9b. Version 1.1
-changes it for two reasons only (a read-back request could hang the weight stream, and `scan_out` was unknown after
-reset in the routed netlists), and version 1.2 for one (a row with a saturated value skipped its checks). A later
-change needs a reason from a report, a review row or a failing test, named in its commit. CI runs coverage from the
-freeze on.
+The RTL (rtl/ and the SRAM models in macros/) is at version 1.2. Version 1.0 was frozen at commit 51b0d9b, and
+doc/releases.rst lists the later versions with their commits. A later change needs a reason from a report, a review
+row or a failing test, named in its commit. CI runs coverage from the freeze on.
 
 ## Documents
 
