@@ -7,7 +7,8 @@ was changed before the RTL was written. The last column names the bench run (``+
 or the flow run that covers the finding, and its state. R15 to R20 come from a second reading of the plan after the RTL
 existed. Each was worked through the design as it stood, and where it held, the test that shows it was added. F1 to
 F5 come from a review of the plan for release 1.1, a functional ECO on release 1.0's kit-update database. G1 was found
-on release 1.1's RTL and is mended in release 1.2, which is laid out again.
+on release 1.1's RTL and is mended in release 1.2, which is laid out again; G2 was found on release 1.2's RTL and is
+mended in release 1.3, which is laid out again.
 
 .. list-table::
    :header-rows: 1
@@ -268,10 +269,11 @@ on release 1.1's RTL and is mended in release 1.2, which is laid out again.
      - medium
      - ``ir_offsets_sram_liberty`` stays listed for every database of releases 1.1 and 1.2, and the README says that
        neither is signed off as a whole for that reason. A grid change is a release of its own.
-     - The sweep on the release 1.1 database, run and reported by ``make signoff``'s checks after the sign-off: run 18
-       gives 3.10% on VDD and 2.89% on VSS with each SRAM 4 mW above its Liberty power (listed, open), and 1.46% on VDD and 1.45% on VSS with every SRAM at
-       4 mW (runs/18/ir_offsets_fix_signoff.txt, runs/18/ir_offsets_fix_fixed.txt). Run 19 gives anchored VDD 1.88%, VSS 1.85%; every bump offset 1.50% VDD, 1.45% VSS (each SRAM at 4 mW)BOTH on the
-       release 1.2 database (runs/19/ir_offsets_signoff.txt, runs/19/ir_offsets_fixed.txt).
+     - The sweep, run and reported by ``make signoff``'s checks after the sign-off. Run 18 on the release 1.1 database
+       gives 3.10% on VDD and 2.89% on VSS with each SRAM 4 mW above its Liberty power (listed, open), and 1.46% on VDD
+       and 1.45% on VSS with every SRAM at 4 mW (runs/18/ir_offsets_fix_signoff.txt, runs/18/ir_offsets_fix_fixed.txt).
+       Run 19 on the release 1.2 database gives 3.14% and 2.92% (listed, open), and 1.50% and 1.45%
+       (runs/19/ir_offsets_signoff.txt, runs/19/ir_offsets_fixed.txt).
    * - G1
      - One row, C = 4, every w(k, n) = 100, ew = 236, every a(k) = 40, ea = 127, so each column is 32000 x 2^109, and a
        transient injection at bit 20 of column 0 makes its integer 32000 - 2^20, whose exponent saturates. The row held
@@ -285,3 +287,16 @@ on release 1.1's RTL and is mended in release 1.2, which is laid out again.
        the stated exception (Teaberry-CMU specification, "Self-test injection").
      - ``saturate`` (this case, every column target at bit 20, persistent injections, R18's row, and checksum row
        injections beside saturated checksum columns), compared with the model; it fails on release 1.1's RTL.
+   * - G2
+     - One row, C = 4, every w(k, n) = -128 and every a(k) = -128 with ea = ew = 195 (T = 390), so every data column
+       is 2^17 and the checksum column 2^19, and all saturate to +MAX. A transient injection at bit 20 of the checksum
+       column, the sign of its integer, makes the first result's checksum value -MAX. The recheck compared the
+       checksum column as its fixed-point value k with the saturation flags; from T = 382 up, k of the largest
+       magnitude is 0 at both signs, so the row left as a true overflow (flags 0x06, no record) instead of
+       uncorrectable.
+     - high
+     - The drain carries the checksum column's sign beside the conversion, and the recheck of an overflowed row
+       compares a saturated checksum value with its sign (Teaberry-CMU specification, "Drain and checks").
+     - ``overflow_sign`` (this case at T = 372 and 390, the other sign, a four-pass tile at T = 392, and the same
+       result twice with a persistent injection and with none), compared with the model; it fails on release 1.2's
+       RTL at three result beats and stops with 1 of 4 records.

@@ -723,6 +723,11 @@ reset behaviour and the throughput. Its twelve runs are listed in design.json.
        column-checked, and checksum row injections found by the column check beside saturated checksum columns
    * - ``malformed``
      - framing errors on both streams and packets between weight beats
+   * - ``overflow_sign``
+     - after ``malformed``, with both output ports always ready: rows whose every value saturates, where an injection
+       at bit 20 of the checksum column changes the sign of its saturated value in the first result only, at tile
+       scales 372, 390 and 392, both signs and four passes (uncorrectable, with a record), and the same result twice
+       with a persistent injection and with none (a true overflow, with no record)
    * - ``random``
      - random configurations, sizes, injections and read-backs
 
