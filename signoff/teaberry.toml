@@ -216,12 +216,14 @@ value = "die_width_um / die_height_um"
 min = 1.485
 max = 1.515
 
+# The floorplan check's faults are planted in the legalized placement, since
+# global placement may leave a cell over the keep-out's placement blockage.
 [[fault]]
 name = "accumulator_turned"
 build = "openroad -no_init -exit tests/faults/turn_accumulator.tcl"
-command = "openroad -no_init -exit -db build/teaberry/results/asap7/teaberry/base/3_3_place_gp.odb scripts/check_floorplan.tcl"
+command = "openroad -no_init -exit -db build/teaberry/results/asap7/teaberry/base/3_place.odb scripts/check_floorplan.tcl"
 says = "14 of 15 macros as planned"
-needs = ["build/teaberry/results/asap7/teaberry/base/3_3_place_gp.odb"]
+needs = ["build/teaberry/results/asap7/teaberry/base/3_place.odb"]
 
 [[fault]]
 name = "slvt_everywhere"
@@ -258,6 +260,6 @@ needs = ["build/teaberry/results/asap7/teaberry/base/3_place.odb"]
 [[fault]]
 name = "keepout_wire"
 build = "openroad -no_init -exit tests/faults/keepout_wire.tcl"
-command = "openroad -no_init -exit -db build/teaberry/results/asap7/teaberry/base/3_3_place_gp.odb scripts/check_floorplan.tcl"
+command = "openroad -no_init -exit -db build/teaberry/results/asap7/teaberry/base/3_place.odb scripts/check_floorplan.tcl"
 says = "1 signal and 0 special wire shapes below M6"
-needs = ["build/teaberry/results/asap7/teaberry/base/3_3_place_gp.odb"]
+needs = ["build/teaberry/results/asap7/teaberry/base/3_place.odb"]

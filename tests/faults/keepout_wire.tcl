@@ -1,6 +1,6 @@
 # deliberate test bug: an M2 wire on a signal net runs through the process
 # monitor keep-out, which check_floorplan must report
-set database build/teaberry/results/asap7/teaberry/base/3_3_place_gp.odb
+set database build/teaberry/results/asap7/teaberry/base/3_place.odb
 if {[info exists ::env(TEABERRY_FAULT_IN)]} {
     set database $::env(TEABERRY_FAULT_IN)
 }

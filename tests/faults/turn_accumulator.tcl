@@ -1,6 +1,6 @@
 # deliberate test bug: the first accumulator bank 1 is turned to MY, which
 # check_floorplan must report
-set database build/teaberry/results/asap7/teaberry/base/3_3_place_gp.odb
+set database build/teaberry/results/asap7/teaberry/base/3_place.odb
 read_db $database
 
 foreach inst [[ord::get_db_block] getInsts] {
