@@ -83,7 +83,7 @@ while pending:
         master = cells[name][0]
         if re.match(r"(BUF|HB|INV)", master):
             out = pin(name, "Y")
-            asserted[out] = "01"[asserted[net] == "1"] if master.startswith("INV") else asserted[net]
+            asserted[out] = "01"[asserted[net] == "0"] if master.startswith("INV") else asserted[net]
             pending.append(out)
 
 # reset pins in the data cone of the ready register
