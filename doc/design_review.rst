@@ -267,13 +267,14 @@ mended in release 1.3, which is laid out again.
        reads 3.10% on VDD at the exponent register file on both release 1.0 databases. The grid and the pad feed set
        it, and a functional ECO moves neither.
      - medium
-     - ``ir_offsets_sram_liberty`` stays listed for every database of releases 1.1 and 1.2, and the README says that
-       neither is signed off as a whole for that reason. A grid change is a release of its own.
+     - ``ir_offsets_sram_liberty`` stays listed for every database of releases 1.1, 1.2 and 1.3, and the README says
+       that none is signed off as a whole for that reason. A grid change is a release of its own.
      - The sweep, run and reported by ``make signoff``'s checks after the sign-off. Run 18 on the release 1.1 database
        gives 3.10% on VDD and 2.89% on VSS with each SRAM 4 mW above its Liberty power (listed, open), and 1.46% on VDD
        and 1.45% on VSS with every SRAM at 4 mW (runs/18/ir_offsets_fix_signoff.txt, runs/18/ir_offsets_fix_fixed.txt).
        Run 19 on the release 1.2 database gives 3.14% and 2.92% (listed, open), and 1.50% and 1.45%
-       (runs/19/ir_offsets_signoff.txt, runs/19/ir_offsets_fixed.txt).
+       (runs/19/ir_offsets_signoff.txt, runs/19/ir_offsets_fixed.txt), and run 20 on the release 1.3 database the same
+       (runs/20/ir_offsets_signoff.txt, runs/20/ir_offsets_fixed.txt).
    * - G1
      - One row, C = 4, every w(k, n) = 100, ew = 236, every a(k) = 40, ea = 127, so each column is 32000 x 2^109, and a
        transient injection at bit 20 of column 0 makes its integer 32000 - 2^20, whose exponent saturates. The row held

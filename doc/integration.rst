@@ -128,7 +128,7 @@ budgets (10 fF on the results and the fault port, 4 fF on the ready outputs) plu
 the ``act_*`` and ``wgt_*`` inputs the minimum is the largest hold check over the group's pins and the maximum the
 largest setup check. The block counts its clock from the arrival at the loads of the clock port, so that the port's
 driving cell is in no block figure, and it is timed without the constraints' derates, as the models are written.
-The outputs' arcs come within 6 ps of the block, except ``fault_valid`` at the slow corner, 9 ps below it. The
+The outputs' arcs come within 6 ps of the block, except ``fault_valid`` at the slow corner, 9 to 10 ps below it. The
 figures are in ps.
 
 .. list-table::
@@ -143,102 +143,102 @@ figures are in ps.
      - figures from
    * - slow
      - ``res_tvalid`` clock-to-output
-     - 514.3
-     - 520.1
-     - 631.6
-     - 637.6
-     - run 19 release 1.2 database
+     - 499.6
+     - 505.2
+     - 589.7
+     - 595.7
+     - run 20 release 1.3 database
    * - slow
      - ``res_tdata[0]`` clock-to-output
-     - 542.9
-     - 547.3
-     - 567.0
-     - 571.6
-     - run 19 release 1.2 database
+     - 547.5
+     - 551.9
+     - 572.3
+     - 576.9
+     - run 20 release 1.3 database
    * - slow
      - ``act_tready`` clock-to-output
-     - 542.2
-     - 546.4
-     - 748.1
-     - 752.3
-     - run 19 release 1.2 database
+     - 476.9
+     - 482.2
+     - 673.3
+     - 678.7
+     - run 20 release 1.3 database
    * - slow
      - ``wgt_tready`` clock-to-output
-     - 589.9
-     - 594.1
-     - 844.8
-     - 849.1
-     - run 19 release 1.2 database
+     - 564.3
+     - 568.3
+     - 697.1
+     - 701.3
+     - run 20 release 1.3 database
    * - slow
      - ``fault_valid`` clock-to-output (``safety_clk``)
-     - 223.5
-     - 232.2
-     - 262.0
-     - 271.2
-     - run 19 release 1.2 database
+     - 221.1
+     - 229.9
+     - 250.3
+     - 260.0
+     - run 20 release 1.3 database
    * - slow
      - ``act_*`` input, hold as min and setup as max
-     - 218.5
-     - 222.5
-     - 45.1
-     - 41.2
-     - run 19 release 1.2 database
+     - 223.4
+     - 227.4
+     - 116.8
+     - 112.9
+     - run 20 release 1.3 database
    * - slow
      - ``wgt_*`` input, hold as min and setup as max
-     - 226.7
-     - 230.7
-     - 82.3
-     - 78.4
-     - run 19 release 1.2 database
+     - 230.5
+     - 234.5
+     - 159.2
+     - 155.4
+     - run 20 release 1.3 database
    * - fast
      - ``res_tvalid`` clock-to-output
-     - 297.8
-     - 301.0
-     - 369.4
-     - 372.6
-     - run 19 release 1.2 database
+     - 291.2
+     - 294.3
+     - 351.1
+     - 354.3
+     - run 20 release 1.3 database
    * - fast
      - ``res_tdata[0]`` clock-to-output
-     - 313.4
-     - 315.3
-     - 323.2
-     - 325.0
-     - run 19 release 1.2 database
+     - 315.5
+     - 317.6
+     - 325.2
+     - 327.1
+     - run 20 release 1.3 database
    * - fast
      - ``act_tready`` clock-to-output
-     - 312.2
-     - 313.8
-     - 430.0
-     - 431.5
-     - run 19 release 1.2 database
+     - 279.4
+     - 281.9
+     - 396.2
+     - 398.7
+     - run 20 release 1.3 database
    * - fast
      - ``wgt_tready`` clock-to-output
-     - 342.6
-     - 344.2
-     - 477.6
-     - 479.1
-     - run 19 release 1.2 database
+     - 322.5
+     - 324.0
+     - 399.7
+     - 401.2
+     - run 20 release 1.3 database
    * - fast
      - ``fault_valid`` clock-to-output (``safety_clk``)
-     - 120.4
-     - 124.2
-     - 143.2
-     - 146.8
-     - run 19 release 1.2 database
+     - 119.9
+     - 124.0
+     - 136.9
+     - 140.7
+     - run 20 release 1.3 database
    * - fast
      - ``act_*`` input, hold as min and setup as max
-     - 146.5
-     - 147.7
-     - -8.4
-     - -9.6
-     - run 19 release 1.2 database
+     - 151.4
+     - 152.8
+     - 26.4
+     - 25.1
+     - run 20 release 1.3 database
    * - fast
      - ``wgt_*`` input, hold as min and setup as max
-     - 150.0
-     - 151.2
-     - 10.0
-     - 8.7
-     - run 19 release 1.2 database
+     - 152.3
+     - 153.6
+     - 54.9
+     - 53.6
+     - run 20 release 1.3 database
 
 The block's constraints count the port budgets from the mean clock arrival at the registers, through the sign-off
 tool's ``at_mean_arrival``, which picks the register nearest the mean on the built tree. A chip's timer lacks it, so
@@ -263,50 +263,50 @@ block's own session. The check runs a second time on a copy of the ``func`` cons
      - figures from
    * - ``func``
      - worst port setup slack
-     - 19.68
-     - 19.68
-     - run 19 release 1.2 database
+     - 23.41
+     - 23.41
+     - run 20 release 1.3 database
    * - ``func``
      - worst port hold slack
-     - 20.93
-     - 20.93
-     - run 19 release 1.2 database
+     - 39.51
+     - 39.51
+     - run 20 release 1.3 database
    * - ``func``
      - worst setup slack between registers
-     - 36.37
-     - 36.37
-     - run 19 release 1.2 database
+     - 29.74
+     - 29.74
+     - run 20 release 1.3 database
    * - ``func``
      - worst hold slack between registers
-     - 23.19
-     - 23.19
-     - run 19 release 1.2 database
+     - 26.09
+     - 26.09
+     - run 20 release 1.3 database
    * - ``shift``
      - worst port setup slack
-     - 822.08
-     - 822.08
-     - run 19 release 1.2 database
+     - 842.97
+     - 842.97
+     - run 20 release 1.3 database
    * - ``shift``
      - worst port hold slack
-     - 43.85
-     - 43.85
-     - run 19 release 1.2 database
+     - 58.41
+     - 58.41
+     - run 20 release 1.3 database
    * - ``shift``
      - worst setup slack between registers
-     - 596.35
-     - 596.35
-     - run 19 release 1.2 database
+     - 613.02
+     - 613.02
+     - run 20 release 1.3 database
    * - ``shift``
      - worst hold slack between registers
-     - 34.03
-     - 34.03
-     - run 19 release 1.2 database
+     - 34.74
+     - 34.74
+     - run 20 release 1.3 database
 
 The views have these known limits:
 
-- The models carry no on-chip variation derate. On run 19's release 1.2 database, against the derated block, the
-  input setup checks are 31 to 34 ps short at the slow corner and 19 to 20 ps at the fast one, the hold checks 29 to
-  30 ps and 16 ps short, and the shortest ``res_tvalid`` arc 20 ps and 12 ps long. arcs_slow.txt and arcs_fast.txt
+- The models carry no on-chip variation derate. On run 20's release 1.3 database, against the derated block, the
+  input setup checks are 35 to 38 ps short at the slow corner and 21 to 23 ps at the fast one, the hold checks 27 to
+  29 ps and 15 to 16 ps short, and the shortest ``res_tvalid`` arc 20 ps and 12 ps long. arcs_slow.txt and arcs_fast.txt
   give the derated block beside the others.
 - The data inputs keep their BUFx2 driving cell of the port budgets.
 - The reference registers are those nearest the mean arrival at the slow corner. Sign-off picks its register at each

@@ -531,7 +531,7 @@ within 0.5% of 1.5:1. The synthesis of run 03 gave 11,593 um2 of cells, 1,318 um
 macros, so the core holds 20,471 / 0.53 = 38,625 um2: 241.49 x 159.84 um in a die of 245.81 x 164.16 um. At RTL
 freeze the same rule gave a die of 247.104 x 164.16 um, and the outline is frozen there (flow/config.mk,
 TEABERRY_OUTLINE). On the updated kit, run 19's synthesis gives 12,222 um2 of cells and 1,342 um2 of scan growth, 54.4%
-of the frozen core.
+of the frozen core, and run 20's 54.3%.
 
 The process monitor's keep-out is the northeast quarter of the core width and fifth of its height, rounded outward to
 whole rows and sites, 60.5 x 32.4 um in run 03. It

@@ -3,7 +3,7 @@ Releases
 
 Each release is one commit of this repository. Its databases are built by that commit's own files, and the runs named
 here signed them off with ``signoff run --release``. Releases 1.0 and 1.1 took the kit update as an ECO on release
-1.0's routed database; release 1.2 is built on the updated kit.
+1.0's routed database; releases 1.2 and 1.3 are built on the updated kit.
 
 .. list-table::
    :header-rows: 1
@@ -32,5 +32,11 @@ here signed them off with ``signoff run --release``. Releases 1.0 and 1.1 took t
      - RTL 1.2: a row that holds a saturated value is recomputed and judged by its two results, and the column check
        leaves out only the columns that hold a saturated value. Laid out again from its own synthesis, directly on
        the updated kit, in release 1.0's outline.
-     - Run 19: signoff/teaberry.toml on the release 1.2 database, SIGNOFF PASS (30 checks, record 20 of 20), and the project's own checks passed.
-       Listed as open: the IR sweep with the SRAMs at their Liberty power.
+     - Run 19: signoff/teaberry.toml on the release 1.2 database, SIGNOFF PASS (30 checks, record 20 of 20), and the
+       project's own checks passed. Listed as open: the IR sweep with the SRAMs at their Liberty power.
+   * - 1.3
+     - acbe96e
+     - RTL 1.3: the recheck of an overflowed row compares a saturated checksum value with its sign. Laid out again
+       from its own synthesis, directly on the updated kit, in release 1.0's outline.
+     - Run 20: signoff/teaberry.toml on the release 1.3 database, SIGNOFF PASS (30 checks, record 20 of 20), and the
+       project's own checks passed. Listed as open: the IR sweep with the SRAMs at their Liberty power.

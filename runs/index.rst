@@ -197,10 +197,21 @@ and 12) under the kit update's raised capacitance.
      - 15,406
    * - 19 release 1.2, laid out again on the updated kit
      - 1.2 (7f9490d's flow inputs; signed off at 76446f1)
-     - ``signoff run signoff/teaberry.toml --release``: SIGNOFF PASS (30 checks, record 20 of 20); own checks passed but the listed IR sweep
+     - ``signoff run signoff/teaberry.toml --release``: SIGNOFF PASS (30 checks, record 20 of 20); own checks passed
+       but the listed IR sweep
      - sign-off: +19.7 (func, SS)
      - 0
      - +5.3 ps FF
      - 0 (global route)
      - 0 router markers; DRC deck 0
      - 15,073
+   * - 20 release 1.3, laid out again on the updated kit
+     - 1.3 (flow at 739e5dc; signed off at acbe96e)
+     - ``signoff run signoff/teaberry.toml --release``: SIGNOFF PASS (30 checks, record 20 of 20); own checks passed
+       but the listed IR sweep
+     - sign-off: +23.4 (func, SS)
+     - 0
+     - +5.6 ps FF
+     - 0 (global route)
+     - 0 router markers; DRC deck 0
+     - 15,017

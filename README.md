@@ -7,60 +7,63 @@ value is checked against the checksum column and a checksum activation row befor
 holds a saturated value, is recomputed from the retained activations, and faults are reported on a port in the safety
 island's clock domain.
 
-![run 19, the routed and filled release 1.2 database](runs/layout.png)
+![run 20, the routed and filled release 1.3 database](runs/layout.png)
 
 ## Status
 
-Release 1.2 is the released design: commit 76446f1, built and signed off by run 19 (runs/19-release-1.2.rst). Its
-RTL recomputes a row that holds a saturated value and judges it by its two results, and its column check leaves out
-only the columns that hold a saturated value (Teaberry-CMU specification, "Drain and checks"). It is built from its own
-RTL by the flow, directly on the updated kit (banned cells and raised wire capacitance, section "Kit update" of the
-specification), inside release 1.0's frozen outline.
+Release 1.3 is the released design: commit acbe96e, built and signed off by run 20 (runs/20-release-1.3.rst). Its
+RTL recomputes a row that holds a saturated value and judges it by its two results: the data columns bit for bit, the
+checksum column in k, and saturated values with their signs. Its column check leaves out only the columns that hold a
+saturated value (Teaberry-CMU specification, "Drain and checks"). It is built from its own RTL by the flow, directly
+on the updated kit (banned cells and raised wire capacitance, section "Kit update" of the specification), inside
+release 1.0's frozen outline.
 
 `make -j2 signoff NUM_CORES=14 RELEASE=1` at that commit gives SIGNOFF PASS for `signoff run signoff/teaberry.toml
 --release` with the locked limits: 30 checks passed (frozen, antenna, rebuilt and levels not applicable), among them
-equiv, rtl, gatesim (24 of 24 runs on the synthesized and routed netlists, the `saturate` case among them), lvs,
-drc, slack, clocks, electrical, ir, faults (a banned cell planted in the database is found) and the record check
-against the figures that run 19's own record run wrote. The project's own checks and the hand-off views pass on the
-same database, but for the listed IR sweep below. The flow itself ran by hand first (`make finish NUM_CORES=14`, on a
-tree with the same flow inputs), so `make signoff`'s flow part found every stage up to date.
+equiv, rtl, gatesim (24 of 24 runs on the synthesized and routed netlists, the `saturate` and `overflow_sign` cases
+among them), lvs, drc, slack, clocks, electrical, ir, faults (a banned cell planted in the database is found) and the
+record check against the figures that run 20's own record run wrote. The project's own checks and the hand-off views
+pass on the same database, but for the listed IR sweep below. The flow itself ran by hand first (`make finish
+NUM_CORES=14` at 739e5dc, whose RTL, flow and constraint files equal acbe96e's), so `make signoff`'s flow part found
+every stage up to date.
 
-The design is **not signed off as a whole**: the project's own checks pass on the 1.2 database except
+The design is **not signed off as a whole**: the project's own checks pass on the 1.3 database except
 `ir_offsets_sram_liberty`, which stays listed (see "Open items"). The grid and the pad feed at the exponent register
 file set it, and they are release 1.0's.
 
-Release 1.1 is commit 887f1c3 (run 18) and release 1.0 is commit 00274ee (run 12); doc/releases.rst lists them. Both
-took the kit update, and release 1.1 its RTL change, as ECOs on release 1.0's routed database. Their ECO scripts stay
-in eco/ and signoff/teaberry_fix.toml, outside the build and CI, and `make signoff` at 887f1c3 runs them.
+Release 1.2 is commit 76446f1 (run 19), release 1.1 is commit 887f1c3 (run 18) and release 1.0 is commit 00274ee (run
+12); doc/releases.rst lists them. Releases 1.0 and 1.1 took the kit update, and release 1.1 its RTL change, as ECOs on
+release 1.0's routed database. Their ECO scripts stay in eco/ and signoff/teaberry_fix.toml, outside the build and
+CI, and `make signoff` at 887f1c3 runs them.
 
-The release 1.2 column is run 19's at 76446f1, the release 1.1 column run 18's at 887f1c3. The figures come from
+The release 1.3 column is run 20's at acbe96e, the release 1.2 column run 19's at 76446f1. The figures come from
 sign-off's own extraction under the updated kit's rules, and the IR drop at every bump offset from the project's sweep
 on sign-off's power (run 11's method, runs/11-ir-offsets.rst).
 
-| target | specification | release 1.2 (run 19, fresh build on the updated kit) | release 1.1 (run 18, ECO on release 1.0's kit-update database) |
+| target | specification | release 1.3 (run 20, fresh build on the updated kit) | release 1.2 (run 19, fresh build on the updated kit) |
 |---|---|---|---|
-| core clock | 1.06 GHz (943 ps) at SS, 0.63 V, 100 C | func WNS +19.7 ps, TNS 0; TT +143.0 ps, FF +210.1 ps | func WNS +13.5 ps, TNS 0; TT +135.8 ps, FF +202.3 ps |
-| hold | no miss at SS, TT or FF | +20.9 ps SS, +12.2 ps TT, +5.3 ps FF, func and shift | +26.7 ps SS, +12.5 ps TT, +4.2 ps FF, func and shift |
+| core clock | 1.06 GHz (943 ps) at SS, 0.63 V, 100 C | func WNS +23.4 ps, TNS 0; TT +160.8 ps, FF +224.8 ps | func WNS +19.7 ps, TNS 0; TT +143.0 ps, FF +210.1 ps |
+| hold | no miss at SS, TT or FF | +26.1 ps SS, +16.0 ps TT, +5.6 ps FF, func and shift | +20.9 ps SS, +12.2 ps TT, +5.3 ps FF, func and shift |
 | safety clock | 250 MHz, asynchronous | setup met | setup met |
-| scan shift mode | no miss | setup +596 ps (SS); hold as func | setup +609 ps (SS); hold as func |
-| transition | 0.32 ns on data pins, 60 ps on clock pins at TT | worst 0.263 ns (SS); clock 24.8 ps | worst 0.305 ns (SS); clock 35.3 ps |
-| clock tree | port registers within 47 ps of the mean arrival | clk skew 44.6 ps (SS), 29.3 ps (FF), mean 353.0 ps (SS); worst groups `act_*` and `scan_*` +21.0 ps | clk skew 78.0 ps (SS), 49.0 ps (FF), mean 362.6 ps (SS); worst group `wgt_*` +24.4 ps |
+| scan shift mode | no miss | setup +613 ps (SS); hold as func | setup +596 ps (SS); hold as func |
+| transition | 0.32 ns on data pins, 60 ps on clock pins at TT | worst 0.282 ns (SS); clock 25.9 ps | worst 0.263 ns (SS); clock 24.8 ps |
+| clock tree | port registers within 47 ps of the mean arrival | clk skew 54.5 ps (SS), 36.2 ps (FF), mean 348.0 ps (SS); worst group `wgt_*` +26.9 ps | clk skew 44.6 ps (SS), 29.3 ps (FF), mean 353.0 ps (SS); worst groups `act_*` and `scan_*` +21.0 ps |
 | throughput | a 256-row pass in 257 cycles | 257 cycles (sign-off's bench run) | 257 cycles (sign-off's bench run) |
 | latency | accumulator read to result port at most 14 cycles | 12 to 14, asserted in every bench run | 12 to 14, asserted in every bench run |
-| SLVT share | at most 25% of cells | 16.56% of 113,704 cells | 11.29% of 114,369 cells |
-| outline | rectangle 1.5:1, utilization 53%, die 40,300 to 40,900 um2 | die 247.10 x 164.16 um (40,565 um2, 1.505:1), release 1.0's outline; 54.4% at the floorplan (the updated kit's cells are larger), 58.7% routed | same outline; 59.53% routed |
+| SLVT share | at most 25% of cells | 13.18% of 113,178 cells | 16.56% of 113,704 cells |
+| outline | rectangle 1.5:1, utilization 53%, die 40,300 to 40,900 um2 | die 247.10 x 164.16 um (40,565 um2, 1.505:1), release 1.0's outline; 54.3% at the floorplan (the updated kit's cells are larger), 58.5% routed | same outline; 54.4% at the floorplan, 58.7% routed |
 | keep-out | northeast, no cells, no routing below M6 | 0 cells, 0 routed shapes below M6 | 0 cells, 0 routed shapes below M6 |
-| pin edges | streams west, results east, safety port north west of the keep-out | 417 of 417 ports on their edges | 417 of 417; sign-off's frozen check against the kit-update database: 0 port, pin, pin order or outline changes |
-| routing | signals on M1 to M7, no overflow, no DRC marker | 534,040 um; 0 global route overflow; 0 router markers; DRC deck 0 | 531,990 um; 0 router markers; DRC deck 0 |
+| pin edges | streams west, results east, safety port north west of the keep-out | 417 of 417 ports on their edges | 417 of 417 ports on their edges |
+| routing | signals on M1 to M7, no overflow, no DRC marker | 533,854 um; 0 global route overflow; 0 router markers; DRC deck 0 | 534,040 um; 0 global route overflow; 0 router markers; DRC deck 0 |
 | LVS | clean | passed (metal traced to the cells' pins; the kit has no LVS deck) | passed |
-| power | on the workload | 170.5 mW at TT | 169.4 mW at TT |
-| static IR drop | 2.5% per rail at every bump offset, 4 mW per SRAM | anchored VDD 1.88%, VSS 1.85%; every bump offset 1.50% VDD, 1.45% VSS (each SRAM at 4 mW) | anchored VDD 1.86%, VSS 1.84%; every bump offset 1.46% VDD, 1.45% VSS (each SRAM at 4 mW) |
-| size | 100,000 cells planned (the specification's size at C = 4, see "Size"); sign-off's bar is 1.5 times that | 103,096 cells after synthesis of RTL 1.2 on the updated kit (96,598 without buffers and ties) | 100,211 cells after synthesis of RTL 1.1 |
-| scan | 15 core chains and one safety chain, no mixed domains | 16 chains of 33 to 1,225 flip-flops, all flushed in the shift simulation | 16 chains of 33 to 1,250 flip-flops, all flushed |
+| power | on the workload | 170.1 mW at TT | 170.5 mW at TT |
+| static IR drop | 2.5% per rail at every bump offset, 4 mW per SRAM | anchored VDD 1.87%, VSS 1.85%; every bump offset 1.50% VDD, 1.45% VSS (each SRAM at 4 mW) | anchored VDD 1.88%, VSS 1.85%; every bump offset 1.50% VDD, 1.45% VSS (each SRAM at 4 mW) |
+| size | 100,000 cells planned (the specification's size at C = 4, see "Size"); sign-off's bar is 1.5 times that | 102,478 cells after synthesis of RTL 1.3 on the updated kit (95,953 without buffers and ties) | 103,096 cells after synthesis of RTL 1.2 (96,598 without buffers and ties) |
+| scan | 15 core chains and one safety chain, no mixed domains | 16 chains of 33 to 1,225 flip-flops, all flushed in the shift simulation | 16 chains of 33 to 1,225 flip-flops, all flushed |
 | reset | no control output unknown after reset (four-state) | routed netlist: the 6 control outputs and all 16 `scan_out` known | routed netlist: the 6 control outputs and all 16 `scan_out` known |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | coverage | 90% of lines and branches | 100% lines, 99.3% branches | 100% lines, 99.3% branches |
-| kit update | no banned cell, every target met under the new RC | built on the updated kit: 0 banned of 243,933 instances, every figure above under the raised RC | 0 banned cells; against the kit-update database 226 cells added, 17 removed, 17 resized, 5 moved, 42,994 nets with changed wires |
+| kit update | no banned cell, every target met under the new RC | built on the updated kit: 0 banned of 242,723 instances, every figure above under the raised RC | built on the updated kit: 0 banned of 243,933 instances |
 
 The hand-off views' arcs against the block's own STA are in doc/integration.rst ("Timing views").
 
@@ -68,43 +71,47 @@ The hand-off views' arcs against the block's own STA are in doc/integration.rst 
 
 - **IR at the bump offsets with the SRAMs as sign-off counts them** (`ir_offsets_sram_liberty`, listed): with each
   SRAM 4 mW above its Liberty power (9.84 mW for the exponent register file, against the requirement's 4 mW), the
-  worst offsets give 3.14% on VDD and 2.92% on VSS on the release 1.2 database (run 19), against 3.10% and 2.89% on
-  every earlier routed database (runs 11, 12 and 18), at the exponent register file on the west edge. Closing it needs
-  a denser grid or a pad column over the west SRAM column, a change to release 1.0's floorplan and grid that release
-  1.2 does not make. Release 1.2 is not signed off as a whole for that reason.
+  worst offsets give 3.14% on VDD and 2.92% on VSS on the release 1.3 and 1.2 databases (runs 20 and 19), against
+  3.10% and 2.89% on every earlier routed database (runs 11, 12 and 18), at the exponent register file on the west
+  edge. Closing it needs a denser grid or a pad column over the west SRAM column, a change to release 1.0's floorplan
+  and grid that release 1.3 does not make. Release 1.3 is not signed off as a whole for that reason.
 - Limits of the saturated-row rule (Teaberry-CMU specification, "Drain and checks" and "Self-test injection"): a
   persistent self-test injection, or a permanent fault, that saturates a value gives the same row twice and leaves as
   a true overflow with no record; a transient fault on a row that truly overflows gives two different saturated
   results and leaves as uncorrectable, although the recompute's values are right; and a fault that saturates a value
   of the checksum row drops that column's check.
+- The bench has no row whose first attempt is marked by an exponent compare and whose saturated checksum value also
+  changes sign: a self-test injection has one target, so it cannot make both in one row. In rtl/drain_check.sv the
+  recheck's compare does not depend on the mark; that was read in the RTL, not simulated.
 - Every row with a saturated value costs a recompute of 16P + 295 cycles, and the `wgt_tready` bound of 2400
   cycles assumes at most one failing row per tile, such a row included (Teaberry-CMU interface, "Flow control").
-- Utilization is 54.4% at the floorplan, not 53%: the outline stays release 1.0's, on which the bump map and the
+- Utilization is 54.3% at the floorplan, not 53%: the outline stays release 1.0's, on which the bump map and the
   locked die area rest, and the updated kit's cells are larger. The floorplan check allows 53 +- 2.
 - The rtl check pairs the fault FIFO's words, the fault output register and the last activation row's delay line by
   its random runs (`[[retimed]]` in signoff/teaberry.toml), because synthesis renumbers their bits; equiv proves the
   routed netlist equal to the synthesized one register by register.
-- **No single uninterrupted `make signoff` from an empty build folder has run.** Run 19's flow ran by hand before
-  `make signoff`, on a tree with the same flow inputs, and `make signoff`'s flow part found it up to date; its figures
+- **No single uninterrupted `make signoff` from an empty build folder has run.** Run 20's flow ran by hand before
+  `make signoff`, at a commit with the same flow inputs, and `make signoff`'s flow part found it up to date; its figures
   were recorded by a sign-off run of their own before the release run, since a release run compares with the record.
 - The timing views' shortest-path arcs are a second timing group flagged `min_delay_flag` beside each output's
   longest, and a `_min` library of their own. OpenSTA and OpenROAD keep only the first group between two pins, so they
   need the `_min` library read with `read_liberty -min`; how other timers read the flagged group is not checked.
 - In CI's draw of mutants in the modules of the read-back change, one mutant falls on a changed line (caught);
   other seeds, tried by hand, put 10 on changed lines and caught 9, the survivor a stuck readback hold that no output
-  shows. No draw aimed at the saturated-row lines has run beyond CI's two draws, which catch 30 of 30 and 20 of 20.
+  shows. No draw aimed at the saturated-row lines or the sign compare has run beyond CI's two draws, which catch 30 of
+  30 and 20 of 20.
 - The unit benches, among them the weight input's bench of the drop rule (tests/unit/wgt_input_tb.sv), run in CI
   but not in sign-off.
-- Hold at FF is +5.3 ps on release 1.2's database, at a scaling unit's read address register.
+- Hold at FF is +5.6 ps on release 1.3's database, at the drain's recompute flag (`datapath.row_done_recompute`).
 - The route stage's cell move for abutting pairs under M1 markers has never had a marker to act on in a converged
-  route (runs 12 and 16 to 19), so whether it clears M1 markers on this block is not shown.
+  route (runs 12 and 16 to 20), so whether it clears M1 markers on this block is not shown.
 - Release 1.1's notes on its ECO (every signal net routed again, the router's segmentation fault in one session, the
   global route's estimate missing the `scan_out` paths, the 24-byte difference of the rebuilt kit-update database)
-  stay in runs 13 to 18; release 1.2 does not use the ECO.
+  stay in runs 13 to 18; releases 1.2 and 1.3 do not use the ECO.
 
 ## RTL freeze
 
-The RTL (rtl/ and the SRAM models in macros/) is at version 1.2. Version 1.0 was frozen at commit 51b0d9b, and
+The RTL (rtl/ and the SRAM models in macros/) is at version 1.3. Version 1.0 was frozen at commit 51b0d9b, and
 doc/releases.rst lists the later versions with their commits. A later change needs a reason from a report, a review
 row or a failing test, named in its commit. CI runs coverage from the freeze on.
 
@@ -173,7 +180,7 @@ otherwise); own_checks beside it with `make -j2` (floorplan, keep-out and scan t
 exponent adder copies, scan shift, four-state reset with `scan_out` and its bad-input copy, and the hand-off views);
 and checks after the sign-off, which read its extraction and power (clock skew and port registers, IR at every bump
 offset in both SRAM power variants). build/record.txt lists each part's run. Checks with a row in signoff/pending
-run and count as open. Release 1.2 was built with `NUM_CORES=14`, and the flow's results follow the thread count.
+run and count as open. Release 1.3 was built with `NUM_CORES=14`, and the flow's results follow the thread count.
 
 `bash scripts/reset_gate_xsim.sh DATABASE` runs the four-state reset bench on the netlist of a database in Icarus, with
 cell models from the slow-corner Liberty. Their flip-flops load D only on a rise from a known low clock (or from the
