@@ -166,10 +166,9 @@ one level, so flat timing across a hierarchy does not apply. CI places the block
 routability-driven modes, because its checks read structure and location only; timing is judged on `make signoff`'s
 placement.
 
-On a clean clone of ec3e2cf with an empty HOME, `bash .ci/run` passed 17 of 17 steps in 7.8 minutes, the flow through
-global placement 356 s of it, while run 19's flow (its last route stage, at 14 threads) shared the machine, and on a
-clean clone of 47e5d48, with the machine otherwise idle, 17 of 17 in 7.4 minutes (446 s). Earlier timings, on other
-machines and commits, were 14 to 23 minutes (runs 12 to 18).
+On a clean clone of f35b681 with an empty HOME and the machine otherwise idle, `bash .ci/run` passed 17 of 17 steps in
+7.1 minutes (428 s), the flow through global placement 324 s of it. Earlier timings were 7.4 and 7.8 minutes on this
+machine (47e5d48 and ec3e2cf) and 14 to 23 minutes on other machines and commits (runs 12 to 18).
 
 `make signoff` builds and signs off the release in four parts, each a file target in build/stamps whose stamp
 (commit, inputs and outputs with their SHA-1, times, machine and thread count) is written only once the part has
