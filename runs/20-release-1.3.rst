@@ -149,5 +149,4 @@ What did not run or stays open
 - ``ir_offsets_sram_liberty`` stays listed (3.14% on VDD and 2.92% on VSS with each SRAM 4 mW above its Liberty power).
 - The earlier ECO scripts did not run; they stay in eco/ and signoff/teaberry_fix.toml, and ``make signoff`` at
   887f1c3 runs them.
-- No row whose first attempt is marked by an exponent compare and whose checksum sign also changes is in the bench: a
-  self-test injection has one target, so it cannot make both in one row.
+- No row whose first attempt is marked by an exponent compare and whose checksum sign also changes is in the bench.

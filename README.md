@@ -81,8 +81,8 @@ The hand-off views' arcs against the block's own STA are in doc/integration.rst 
   results and leaves as uncorrectable, although the recompute's values are right; and a fault that saturates a value
   of the checksum row drops that column's check.
 - The bench has no row whose first attempt is marked by an exponent compare and whose saturated checksum value also
-  changes sign: a self-test injection has one target, so it cannot make both in one row. In rtl/drain_check.sv the
-  recheck's compare does not depend on the mark; that was read in the RTL, not simulated.
+  changes sign. An injection into exponent sum copy A of a tile with two or more passes makes one. In
+  rtl/drain_check.sv the recheck's compare does not depend on the mark; that was read in the RTL, not simulated.
 - Every row with a saturated value costs a recompute of 16P + 295 cycles, and the `wgt_tready` bound of 2400
   cycles assumes at most one failing row per tile, such a row included (Teaberry-CMU interface, "Flow control").
 - Utilization is 54.3% at the floorplan, not 53%: the outline stays release 1.0's, on which the bump map and the
