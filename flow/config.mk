@@ -5,6 +5,13 @@ export PLATFORM        = asap7
 TEABERRY_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 TEABERRY_FLOW  = $(TEABERRY_HOME)/flow
 
+# One stage at a time, under make -j as well. The flow's rules copy
+# 2_1_floorplan.sdc to 2_floorplan.sdc and 5_1_grt.sdc to 5_route.sdc, but no
+# rule makes either source: the floorplan and global route steps write them
+# beside their databases. A parallel make reaches the copy before the step has
+# run and stops with "No rule to make target".
+.NOTPARALLEL:
+
 # macros, whose Liberty views are typical only
 TEABERRY_MACROS = fakeregfile_128x64 fakeram7_64x256 fakeram_256x64 fakeregfile_64x64
 export ADDITIONAL_LEFS = $(foreach macro,$(TEABERRY_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)

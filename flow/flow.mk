@@ -4,8 +4,8 @@ TEABERRY_CONFIG ?= $(TEABERRY_FLOW_DIR)/config.mk
 TEABERRY_BUILD  ?= build/teaberry
 
 # The thread count is fixed because global placement and timing repair give
-# different results on different counts.
-NUM_CORES ?= 8
+# different results on different counts; the release is built with 14.
+NUM_CORES ?= 14
 
 TEABERRY_ORFS = $(if $(FLOW_HOME),,$(error FLOW_HOME must name the OpenROAD-flow-scripts flow folder)) \
   $(MAKE) --no-print-directory -C $(FLOW_HOME) \

@@ -61,14 +61,16 @@ step "kit update files" make --no-print-directory kit
 
 # Steps below run side by side, each logged in build/ci. The flow keeps its
 # 8 threads (NUM_CORES) because placement follows the thread count, and the
-# steps beside it share the rest of the 15 cores.
+# steps beside it share the rest of the 15 cores. It runs under make -j2, as
+# make -j2 signoff runs it, so that a stage that a parallel make cannot order
+# fails here.
 STEP_LOGS=build/ci
 rm -rf "$STEP_LOGS"
 
 # RTL checks beside the flow
 # Timing- and routability-driven placement takes half an hour at this size,
 # and the checks below read structure and location only.
-beside "flow through global placement" make gpl GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1
+beside "flow through global placement" make -j2 gpl NUM_CORES=8 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1
 beside "signoff lock, design, bench, mutants, coverage" \
   signoff run signoff/teaberry.toml --only lock,design,bench,mutants,coverage -j 3 --out build/signoff/ci
 beside "signoff mutants of the read-back request logic" \

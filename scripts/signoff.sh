@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 RELEASE=${RELEASE:-0}
-NUM_CORES=${NUM_CORES:-8}
+NUM_CORES=${NUM_CORES:-14}
 RESULTS=build/teaberry/results/asap7/teaberry/base
 FINAL=$RESULTS/6_final.odb
 SIGNOFF_RUN=build/signoff/teaberry
