@@ -261,7 +261,11 @@ mended in release 1.3, which is laid out again.
        its sign-off, own checks and the checks after them at 887f1c3 on the same build folder, with the first stage's
        routed database of run 16 used again by the SHA-1 of its inputs (runs/18/build_record.txt). From release 1.2,
        ``make signoff`` has four parts (flow, signoff, own_checks, checks), and tests/signoff_chain.sh runs them with
-       stubs in 10 cases.
+       stubs in 10 cases. The flow's own make runs its stages one at a time under any ``-j``; CI's flow step runs
+       under ``make -j2``, and on 5a5f3f9's configuration that step stops at once. Run 21 ran ``make -j2 signoff
+       NUM_CORES=14 RELEASE=1`` from an empty build folder in one go (1 h 51 min) and rebuilt run 20's database bit
+       for bit. Run 22 ran ``make -j2 signoff`` with its defaults the same way
+       (1 h 49 min) and wrote a record equal to the committed one.
    * - F5
      - The plan asked the functional ECO to close the IR sweep with each SRAM 4 mW above its Liberty power, which
        reads 3.10% on VDD at the exponent register file on both release 1.0 databases. The grid and the pad feed set

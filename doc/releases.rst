@@ -3,7 +3,7 @@ Releases
 
 Each release is one commit of this repository. Its databases are built by that commit's own files, and the runs named
 here signed them off with ``signoff run --release``. Releases 1.0 and 1.1 took the kit update as an ECO on release
-1.0's routed database; releases 1.2 and 1.3 are built on the updated kit.
+1.0's routed database; releases 1.2, 1.3 and 1.3.1 are built on the updated kit.
 
 .. list-table::
    :header-rows: 1
@@ -40,3 +40,13 @@ here signed them off with ``signoff run --release``. Releases 1.0 and 1.1 took t
        from its own synthesis, directly on the updated kit, in release 1.0's outline.
      - Run 20: signoff/teaberry.toml on the release 1.3 database, SIGNOFF PASS (30 checks, record 20 of 20), and the
        project's own checks passed. Listed as open: the IR sweep with the SRAMs at their Liberty power.
+   * - 1.3.1
+     - f397a5c
+     - Release 1.3's RTL, constraints and layout settings. The flow's stages run one at a time under any ``-j``, so
+       ``make -j2 signoff`` runs from an empty build folder (at acbe96e the flow's make stops at the floorplan under
+       ``-j``), and ``NUM_CORES`` defaults to the release's 14.
+     - Run 21: ``make -j2 signoff NUM_CORES=14 RELEASE=1`` from an empty build folder in one go; the flow rebuilt
+       release 1.3's database bit for bit, signoff/teaberry.toml SIGNOFF PASS (29 checks, record 20 of 20; lock
+       passed in a run of its own), and the project's own checks passed. Run 22: ``make -j2 signoff`` with its defaults from an empty
+       build folder in one go, SIGNOFF PASS with ``--record`` (29 checks), its record equal to the committed one. Listed as open: the IR sweep
+       with the SRAMs at their Liberty power.

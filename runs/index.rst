@@ -215,3 +215,23 @@ and 12) under the kit update's raised capacitance.
      - 0 (global route)
      - 0 router markers; DRC deck 0
      - 15,017
+   * - 21 release 1.3.1, ``make -j2 signoff NUM_CORES=14 RELEASE=1`` from an empty build folder
+     - 1.3 (f397a5c)
+     - every part in one go; ``signoff run signoff/teaberry.toml --release``: SIGNOFF PASS (29 checks, record 20 of 20;
+       lock in a run of its own); own checks passed but the listed IR sweep; run 20's database bit for bit
+     - sign-off: +23.4 (func, SS)
+     - 0
+     - +5.6 ps FF
+     - 0 (global route)
+     - 0 router markers; DRC deck 0
+     - 15,017
+   * - 22 ``make -j2 signoff`` with its defaults, from an empty build folder
+     - 1.3 (f397a5c)
+     - every part in one go; ``signoff run signoff/teaberry.toml --record``: SIGNOFF PASS (29 checks, lock among
+       them); the record equals the committed one; own checks passed but the listed IR sweep; run 21's database
+     - sign-off: +23.4 (func, SS)
+     - 0
+     - +5.6 ps FF
+     - 0 (global route)
+     - 0 router markers; DRC deck 0
+     - 15,017

@@ -7,40 +7,47 @@ value is checked against the checksum column and a checksum activation row befor
 holds a saturated value, is recomputed from the retained activations, and faults are reported on a port in the safety
 island's clock domain.
 
-![run 20, the routed and filled release 1.3 database](runs/layout.png)
+![run 20, the routed and filled release 1.3 database, which run 21 rebuilt for release 1.3.1](runs/layout.png)
 
 ## Status
 
-Release 1.3 is the released design: commit acbe96e, built and signed off by run 20 (runs/20-release-1.3.rst). Its
-RTL recomputes a row that holds a saturated value and judges it by its two results: the data columns bit for bit, the
-checksum column in k, and saturated values with their signs. Its column check leaves out only the columns that hold a
-saturated value (Teaberry-CMU specification, "Drain and checks"). It is built from its own RTL by the flow, directly
-on the updated kit (banned cells and raised wire capacitance, section "Kit update" of the specification), inside
-release 1.0's frozen outline.
+Release 1.3.1 is the released design: commit f397a5c, built and signed off by run 21 (runs/21-release-1.3.1.rst). Its
+RTL, constraints and database are release 1.3's (commit acbe96e, run 20, runs/20-release-1.3.rst); it changes the
+flow's make rules alone, so that `make -j2 signoff` runs from an empty build folder (at acbe96e the flow's make stops
+at the floorplan under `-j`). Its RTL recomputes a row that holds a saturated value and judges it by its two results:
+the data columns bit for bit, the checksum column in k, and saturated values with their signs. Its column check leaves
+out only the columns that hold a saturated value (Teaberry-CMU specification, "Drain and checks"). It is built from
+its own RTL by the flow, directly on the updated kit (banned cells and raised wire capacitance, section "Kit update"
+of the specification), inside release 1.0's frozen outline.
 
-`make -j2 signoff NUM_CORES=14 RELEASE=1` at that commit gives SIGNOFF PASS for `signoff run signoff/teaberry.toml
---release` with the locked limits: 30 checks passed (frozen, antenna, rebuilt and levels not applicable), among them
-equiv, rtl, gatesim (24 of 24 runs on the synthesized and routed netlists, the `saturate` and `overflow_sign` cases
-among them), lvs, drc, slack, clocks, electrical, ir, faults (a banned cell planted in the database is found) and the
-record check against the figures that run 20's own record run wrote. The project's own checks and the hand-off views
-pass on the same database, but for the listed IR sweep below. The flow itself ran by hand first (`make finish
-NUM_CORES=14` at 739e5dc, whose RTL, flow and constraint files equal acbe96e's), so `make signoff`'s flow part found
-every stage up to date.
+`make -j2 signoff NUM_CORES=14 RELEASE=1` on a clean clone of f397a5c with an empty build folder ran its four parts in
+one go in 1 h 51 min (run 21). The flow rebuilt run 20's routed and filled database bit for bit (each stage's SHA-1 as
+in run 20, but for the global route's), and the sign-off part gave SIGNOFF PASS for `signoff run signoff/teaberry.toml
+--release` with the locked limits: 29 checks passed (frozen, antenna, rebuilt and levels not applicable, and lock,
+since the clone had no lock folder beside it; `--only lock` in the same clone passed), with every figure equal to run
+20's, whose release run passed 30 checks, among them equiv, rtl, gatesim (24 of 24 runs on the synthesized and routed
+netlists, the `saturate` and `overflow_sign` cases among them), lvs, drc, slack, clocks, electrical, ir, faults (a
+banned cell planted in the database is found) and the record check against the figures that run 20's own record run
+wrote. The project's own checks and the hand-off views pass on the same database, but for the listed IR sweep below.
+`make -j2 signoff` with its defaults (`NUM_CORES` 14, `RELEASE=0`, so `--record`) ran the same way on a second clean
+clone in 1 h 49 min (run 22): SIGNOFF PASS with 29 checks, lock among them, and the record it wrote equals the
+committed runs/signoff.csv byte for byte.
 
-The design is **not signed off as a whole**: the project's own checks pass on the 1.3 database except
-`ir_offsets_sram_liberty`, which stays listed (see "Open items"). The grid and the pad feed at the exponent register
-file set it, and they are release 1.0's.
+The design is **not signed off as a whole**: the project's own checks pass on the database of releases 1.3 and 1.3.1
+except `ir_offsets_sram_liberty`, which stays listed (see "Open items"). The grid and the pad feed at the exponent
+register file set it, and they are release 1.0's.
 
 Release 1.2 is commit 76446f1 (run 19), release 1.1 is commit 887f1c3 (run 18) and release 1.0 is commit 00274ee (run
 12); doc/releases.rst lists them. Releases 1.0 and 1.1 took the kit update, and release 1.1 its RTL change, as ECOs on
 release 1.0's routed database. Their ECO scripts stay in eco/ and signoff/teaberry_fix.toml, outside the build and
 CI, and `make signoff` at 887f1c3 runs them.
 
-The release 1.3 column is run 20's at acbe96e, the release 1.2 column run 19's at 76446f1. The figures come from
-sign-off's own extraction under the updated kit's rules, and the IR drop at every bump offset from the project's sweep
-on sign-off's power (run 11's method, runs/11-ir-offsets.rst).
+The release 1.3 column is run 20's at acbe96e, whose figures run 21 at f397a5c repeats for release 1.3.1, and the
+release 1.2 column run 19's at 76446f1. The figures come from sign-off's own extraction under the updated kit's rules,
+and the IR drop at every bump offset from the project's sweep on sign-off's power (run 11's method,
+runs/11-ir-offsets.rst).
 
-| target | specification | release 1.3 (run 20, fresh build on the updated kit) | release 1.2 (run 19, fresh build on the updated kit) |
+| target | specification | releases 1.3 and 1.3.1 (runs 20 and 21, one database built fresh on the updated kit) | release 1.2 (run 19, fresh build on the updated kit) |
 |---|---|---|---|
 | core clock | 1.06 GHz (943 ps) at SS, 0.63 V, 100 C | func WNS +23.4 ps, TNS 0; TT +160.8 ps, FF +224.8 ps | func WNS +19.7 ps, TNS 0; TT +143.0 ps, FF +210.1 ps |
 | hold | no miss at SS, TT or FF | +26.1 ps SS, +16.0 ps TT, +5.6 ps FF, func and shift | +20.9 ps SS, +12.2 ps TT, +5.3 ps FF, func and shift |
@@ -90,9 +97,9 @@ The hand-off views' arcs against the block's own STA are in doc/integration.rst 
 - The rtl check pairs the fault FIFO's words, the fault output register and the last activation row's delay line by
   its random runs (`[[retimed]]` in signoff/teaberry.toml), because synthesis renumbers their bits; equiv proves the
   routed netlist equal to the synthesized one register by register.
-- **No single uninterrupted `make signoff` from an empty build folder has run.** Run 20's flow ran by hand before
-  `make signoff`, at a commit with the same flow inputs, and `make signoff`'s flow part found it up to date; its figures
-  were recorded by a sign-off run of their own before the release run, since a release run compares with the record.
+- `make signoff` on main signs off `teaberry` alone. The `teaberry_eco` rows of runs/signoff.csv are release 1.1's
+  ECO record, which signoff/teaberry_fix.toml reads and `make signoff NUM_CORES=14 RELEASE=1` at 887f1c3 writes; that
+  command has no `-j`, and whether 887f1c3 meets the flow's race under `-j` was not tried.
 - The timing views' shortest-path arcs are a second timing group flagged `min_delay_flag` beside each output's
   longest, and a `_min` library of their own. OpenSTA and OpenROAD keep only the first group between two pins, so they
   need the `_min` library read with `read_liberty -min`; how other timers read the flagged group is not checked.
@@ -149,37 +156,39 @@ signed off.
 ## Use
 
 The test command is `make ci` (CI runs it through `bash .ci/run`, which installs what it needs first). It runs the
-model's unit tests, checks that the cases match their generator, runs the IR offset table (scripts/ir_table.py) on
-its passing, over-limit and incomplete cases, the four-state reset simulation in Icarus (scripts/reset_xsim.sh) and
-its bad-input copy, and the stamp chain of `make signoff` with stub parts (tests/signoff_chain.sh), and writes the kit
+model's unit tests, checks that the cases match their generator, runs the IR offset table (scripts/ir_table.py) on its
+passing, over-limit and incomplete cases, the four-state reset simulation in Icarus (scripts/reset_xsim.sh) and its
+bad-input copy, and the stamp chain of `make signoff` with stub parts (tests/signoff_chain.sh), and writes the kit
 update's run-time files (`make kit`). The flow through global placement then runs beside `signoff run
 signoff/teaberry.toml --only lock,design,bench,mutants,coverage`, a second draw of mutants in the modules of the
-read-back change (signoff/teaberry_readback_mutants.toml) and the unit benches of tests/unit
-(scripts/unit_benches.sh, each built with Verilator and judged on its own pass line, not on its exit status alone).
-On the placed database, `signoff run --early`, the floorplan and scan checks (scripts/check_floorplan.tcl, on a
-legalized copy of the global placement), the scan shift simulation through every chain (scripts/scan_shift_sim.sh)
-and the check that the two exponent adders share no cell (scripts/check_exp_copies.tcl) run side by side, with the
-unit bench runner on a copy of the row check's bench whose bound is made strict, which must fail; the exponent adder
-check's bad-input copy runs last. Each step that runs beside others writes its log to build/ci, and the log is printed
-when the step ends. The flow keeps its 8 threads and the other steps share the rest of the 15 cores. The design is
-one level, so flat timing across a hierarchy does not apply. CI places the block without the timing- and
-routability-driven modes, because its checks read structure and location only; timing is judged on `make signoff`'s
-placement.
+read-back change (signoff/teaberry_readback_mutants.toml) and the unit benches of tests/unit (scripts/unit_benches.sh,
+each built with Verilator and judged on its own pass line, not on its exit status alone). On the placed database,
+`signoff run --early`, the floorplan and scan checks (scripts/check_floorplan.tcl, on a legalized copy of the global
+placement), the scan shift simulation through every chain (scripts/scan_shift_sim.sh) and the check that the two
+exponent adders share no cell (scripts/check_exp_copies.tcl) run side by side, with the unit bench runner on a copy of
+the row check's bench whose bound is made strict, which must fail; the exponent adder check's bad-input copy runs
+last. The flow runs under `make -j2`, as `make -j2 signoff` runs it, so that a stage that a parallel make cannot order
+fails CI. Each step that runs beside others writes its log to build/ci, and the log is printed when the step ends. The
+flow keeps its 8 threads and the other steps share the rest of the 15 cores. The design is one level, so flat timing
+across a hierarchy does not apply. CI places the block without the timing- and routability-driven modes, because its
+checks read structure and location only; timing is judged on `make signoff`'s placement.
 
-On a clean clone of f35b681 with an empty HOME and the machine otherwise idle, `bash .ci/run` passed 17 of 17 steps in
-7.1 minutes (428 s), the flow through global placement 324 s of it. Earlier timings were 7.4 and 7.8 minutes on this
-machine (47e5d48 and ec3e2cf) and 14 to 23 minutes on other machines and commits (runs 12 to 18).
+On a clean clone of f397a5c with an empty HOME and the machine otherwise idle (Intel Xeon at 2.60 GHz, 15 CPUs),
+`bash .ci/run` passed 17 of 17 steps in 6.3 minutes (376 s), the flow through global placement 290 s of it. On an AMD
+EPYC machine it took 7.1 minutes at f35b681, and 14 to 23 minutes on other machines and commits (runs 12 to 18).
 
-`make signoff` builds and signs off the release in four parts, each a file target in build/stamps whose stamp
-(commit, inputs and outputs with their SHA-1, times, machine and thread count) is written only once the part has
-passed, so a second `make signoff` on the same build folder redoes only the parts without a stamp, and a build folder
-stamped at another commit is refused. The parts are: flow (the flow to the final database on the updated kit, and the
-banned-cell count); signoff (`signoff run signoff/teaberry.toml`, with `--release` when `RELEASE=1` and `--record`
-otherwise); own_checks beside it with `make -j2` (floorplan, keep-out and scan targets, banned cells, SLVT share,
-exponent adder copies, scan shift, four-state reset with `scan_out` and its bad-input copy, and the hand-off views);
-and checks after the sign-off, which read its extraction and power (clock skew and port registers, IR at every bump
-offset in both SRAM power variants). build/record.txt lists each part's run. Checks with a row in signoff/pending
-run and count as open. Release 1.3 was built with `NUM_CORES=14`, and the flow's results follow the thread count.
+`make signoff` builds and signs off the release in four parts, each a file target in build/stamps whose stamp (commit,
+inputs and outputs with their SHA-1, times, machine and thread count) is written only once the part has passed, so a
+second `make signoff` on the same build folder redoes only the parts without a stamp, and a build folder stamped at
+another commit is refused. The parts are: flow (the flow to the final database on the updated kit, and the banned-cell
+count); signoff (`signoff run signoff/teaberry.toml`, with `--release` when `RELEASE=1` and `--record` otherwise);
+own_checks beside it with `make -j2` (floorplan, keep-out and scan targets, banned cells, SLVT share, exponent adder
+copies, scan shift, four-state reset with `scan_out` and its bad-input copy, and the hand-off views); and checks after
+the sign-off, which read its extraction and power (clock skew and port registers, IR at every bump offset in both SRAM
+power variants). build/record.txt lists each part's run. Checks with a row in signoff/pending run and count as open.
+The flow's results follow the thread count; `NUM_CORES` defaults to 14, the count the release is built with. The
+flow's own stages run one at a time under any `-j` (`.NOTPARALLEL` in flow/config.mk), because two of its copy rules
+name files that only a step's run writes.
 
 `bash scripts/reset_gate_xsim.sh DATABASE` runs the four-state reset bench on the netlist of a database in Icarus, with
 cell models from the slow-corner Liberty. Their flip-flops load D only on a rise from a known low clock (or from the
@@ -194,7 +203,7 @@ activation input's ready register, and `act_tready` must come out unknown. Each 
 | `make kit` | the kit update's run-time files in build/kit: raised extraction rules and layer RC, banned cell list |
 | `make synth`, `floorplan`, `gpl`, `place`, `cts`, `grt`, `route`, `finish` | the flow up to each stage, in build/teaberry, on the updated kit |
 | `make route_fix` | the route stage's repair on the extraction and marker clearing, on the routed database in a session of its own |
-| `make signoff` | the release in stamped parts: flow, sign-off, own checks and views, clock and IR checks (NUM_CORES=14, RELEASE=1 for a release) |
+| `make signoff` | the release in stamped parts: flow, sign-off, own checks and views, clock and IR checks (RELEASE=1 for a release; NUM_CORES is 14 unless named) |
 | `make views` | hand-off views of a routed database (VIEWS_DB, VIEWS_DIR) in build/views: GDS, LEF, Liberty for each corner from the model constraints, netlist, SPEF, SDC, and the arcs against the block's STA |
 | `make ir_estimate` | the IR estimate on the floorplan |
 | `make ir_offsets` | the IR drop at every bump offset on the routed database, at the power of its sign-off run (build/signoff/teaberry), with every SRAM at 4 mW (TEABERRY_IR_SRAM=fixed) or 4 mW above its Liberty power (signoff) |
