@@ -759,6 +759,8 @@ banned cells' replacements are larger, so the placed utilization rises above 53%
 
 Releases 1.0 and 1.1 took the update as an ECO on release 1.0's signed-off routed database: each banned instance got
 the smallest allowed drive of its function or two allowed cells, and every signal net was routed again (run 12).
-Release 1.1 added its RTL change as a functional ECO on that database (runs 16 to 18). Release 1.1's ECO scripts stay
-in eco/, outside the build and CI. ``make signoff`` at commit 887f1c3 runs both ECOs, building release 1.0 from its own
-commit, 00274ee.
+Release 1.1 added its RTL change as a functional ECO on that database (runs 16 to 18), signed off as the level
+``teaberry_eco``. Release 1.1's ECO scripts and that level's sign-off configuration stay in eco/, outside the build and
+CI. ``make signoff`` at commit 887f1c3 runs both ECOs, building release 1.0 from its own commit, 00274ee. From release
+1.2 the block is laid out from its own RTL on the updated kit and needs no ECO, so ``make signoff`` builds and signs off
+the one level ``teaberry``.

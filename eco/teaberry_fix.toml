@@ -1,12 +1,12 @@
-# An included file may not set [files] again, so the entries of
-# signoff/teaberry.toml that follow the implementation are repeated here and
-# must be kept equal to it.
+# Release 1.1's sign-off of its functional ECO, level teaberry_eco. It runs at
+# 887f1c3, where it stands in signoff/ beside the files it names and
+# runs/signoff.csv holds the figures of its record check. Main has no such
+# level and its make signoff does not run this file.
 include = "signoff/teaberry.limits.toml"
 design = "design.json"
 
-# The record check holds the fix to release 1.0's kit-update figures in
-# runs/signoff.csv, which a functional ECO of a few hundred cells should move
-# by less than 2%; a run with --record writes the fix's figures in their place.
+# The record check holds the fix to release 1.0's kit-update figures, which a
+# functional ECO of a few hundred cells should move by less than 2%.
 name = "teaberry_eco"
 
 # about 110,000 cells after the clock tree and repair

@@ -30,8 +30,8 @@ netlists, the `saturate` and `overflow_sign` cases among them), lvs, drc, slack,
 banned cell planted in the database is found) and the record check against the figures that run 20's own record run
 wrote. The project's own checks and the hand-off views pass on the same database, but for the listed IR sweep below.
 `make -j2 signoff` with its defaults (`NUM_CORES` 14, `RELEASE=0`, so `--record`) ran the same way on a second clean
-clone in 1 h 49 min (run 22): SIGNOFF PASS with 29 checks, lock among them, and the record it wrote equals the
-committed runs/signoff.csv byte for byte.
+clone in 1 h 49 min (run 22): SIGNOFF PASS with 29 checks, lock among them, and the `teaberry` figures it recorded
+equal those of runs/signoff.csv byte for byte.
 
 The design is **not signed off as a whole**: the project's own checks pass on the database of releases 1.3 and 1.3.1
 except `ir_offsets_sram_liberty`, which stays listed (see "Open items"). The grid and the pad feed at the exponent
@@ -39,8 +39,8 @@ register file set it, and they are release 1.0's.
 
 Release 1.2 is commit 76446f1 (run 19), release 1.1 is commit 887f1c3 (run 18) and release 1.0 is commit 00274ee (run
 12); doc/releases.rst lists them. Releases 1.0 and 1.1 took the kit update, and release 1.1 its RTL change, as ECOs on
-release 1.0's routed database. Their ECO scripts stay in eco/ and signoff/teaberry_fix.toml, outside the build and
-CI, and `make signoff` at 887f1c3 runs them.
+release 1.0's routed database. Release 1.1's ECO scripts and the sign-off configuration of its level `teaberry_eco`
+stay in eco/, outside the build and CI, and `make signoff` at 887f1c3 runs them.
 
 The release 1.3 column is run 20's at acbe96e, whose figures run 21 at f397a5c repeats for release 1.3.1, and the
 release 1.2 column run 19's at 76446f1. The figures come from sign-off's own extraction under the updated kit's rules,
@@ -97,9 +97,6 @@ The hand-off views' arcs against the block's own STA are in doc/integration.rst 
 - The rtl check pairs the fault FIFO's words, the fault output register and the last activation row's delay line by
   its random runs (`[[retimed]]` in signoff/teaberry.toml), because synthesis renumbers their bits; equiv proves the
   routed netlist equal to the synthesized one register by register.
-- `make signoff` on main signs off `teaberry` alone. The `teaberry_eco` rows of runs/signoff.csv are release 1.1's
-  ECO record, which signoff/teaberry_fix.toml reads and `make signoff NUM_CORES=14 RELEASE=1` at 887f1c3 writes; that
-  command has no `-j`, and whether 887f1c3 meets the flow's race under `-j` was not tried.
 - The timing views' shortest-path arcs are a second timing group flagged `min_delay_flag` beside each output's
   longest, and a `_min` library of their own. OpenSTA and OpenROAD keep only the first group between two pins, so they
   need the `_min` library read with `read_liberty -min`; how other timers read the flagged group is not checked.
@@ -143,7 +140,7 @@ row or a failing test, named in its commit. CI runs coverage from the freeze on.
 | flow/ | OpenROAD-flow-scripts configuration, the project's Tcl hooks and the kit update's run-time kit files (flow/kit_update.py) |
 | signoff/ | sign-off configuration, the locked limits and the list of open items |
 | scripts/ | the project's own checks, the sign-off sequence, the CI sequence, and the counts of run records (router markers, new cells by window) |
-| eco/ | release 1.1's functional ECO (the patch, its placement and routing stage) and the macro check, outside the build and CI; `make signoff` at 887f1c3 runs them, and release 1.0's kit update is at 00274ee |
+| eco/ | release 1.1's functional ECO (the patch, its placement and routing stage, its sign-off configuration) and the macro check, outside the build and CI; `make signoff` at 887f1c3 runs them, and release 1.0's kit update is at 00274ee |
 | doc/ | specification, interface, design review and integration notes |
 | runs/ | the run table, run records with report excerpts, the layout picture and sign-off's recorded figures |
 
