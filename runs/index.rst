@@ -235,3 +235,13 @@ and 12) under the kit update's raised capacitance.
      - 0 (global route)
      - 0 router markers; DRC deck 0
      - 15,017
+   * - 23 sign-off of the one level ``teaberry``, on run 21's build folder
+     - 1.3 (ae9e2b3)
+     - ``signoff run signoff/teaberry.toml --release``: SIGNOFF PASS (30 checks, lock and record 20 of 20 among them)
+       with runs/signoff.csv holding ``teaberry``'s figures alone; flow and own checks not run
+     - sign-off: +23.4 (func, SS)
+     - 0
+     - +5.6 ps FF
+     - not run
+     - DRC deck 0
+     - 15,017

@@ -31,7 +31,9 @@ banned cell planted in the database is found) and the record check against the f
 wrote. The project's own checks and the hand-off views pass on the same database, but for the listed IR sweep below.
 `make -j2 signoff` with its defaults (`NUM_CORES` 14, `RELEASE=0`, so `--record`) ran the same way on a second clean
 clone in 1 h 49 min (run 22): SIGNOFF PASS with 29 checks, lock among them, and the `teaberry` figures it recorded
-equal those of runs/signoff.csv byte for byte.
+equal those of runs/signoff.csv byte for byte. At ae9e2b3, where runs/signoff.csv holds the figures of `teaberry` alone,
+`signoff run signoff/teaberry.toml --release` on a copy of run 21's build folder gave SIGNOFF PASS with 30 checks, lock
+and record among them (run 23).
 
 The design is **not signed off as a whole**: the project's own checks pass on the database of releases 1.3 and 1.3.1
 except `ir_offsets_sram_liberty`, which stays listed (see "Open items"). The grid and the pad feed at the exponent
